@@ -2,9 +2,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_CORES = 8
 
-# DFFHQx4 has no scan equivalent. The platform overwrites DONT_USE_CELLS, so
-# the whole list is given on the command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# DFFHQx4 has no scan equivalent, and SLVT is kept for the clock tree, which
+# places its cells itself. The platform overwrites DONT_USE_CELLS, so the
+# whole list is given on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_SL
 
 # the constraints source their parts relative to the repository root, so
 # OpenROAD-flow-scripts runs from here
@@ -127,12 +128,13 @@ signoff:
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
-# Timing ECO to the 1.04 GHz revision on a copy of the routed base. The
-# variant run adds the SLVT views, which the swaps need in timing, fill and GDS.
+# Timing ECO to the 1.04 GHz revision on a copy of the routed base. Its
+# repairs may use SLVT cells, within the specification's cap.
 ECO_OUT = build/eco
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/bms/eco
 ECO_CORES ?= $(FLOW_CORES)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) ASAP7_USE_VT="LVT RVT SLVT"
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
+	DONT_USE_CELLS="$(filter-out *_ASAP7_75t_SL,$(FLOW_DONT_USE))"
 ECO_TIMING = ECO_ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_OUT)/6_final.spef \
 	ECO_REPORT=$(CURDIR)/$(ECO_OUT)/eco_report.txt $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/mode_timing.tcl
 

@@ -532,18 +532,47 @@ floorplan database.
 Clock tree
 ==========
 
-``clk_l2`` enters at mid-height of the west edge on M6, over the west macro. A
-trunk on M6 and M7 takes it about 219 um to the centre of the row, from which
-the tree is balanced to every flop and every macro clock pin. The macro clock
-pins sit at the bottom of each pin channel, next to the south band, and the
-farthest sinks are at the east corners of the bands. The tree is frozen for the
-ECO, so the base revision must meet the insertion and skew limits for both. The
-read data is not recaptured at the top of the channels. The path closes without
-it, and such registers would add about 25 ps of insertion.
+``clk_l2`` enters at mid-height of the west edge on M6, over the west macro.
+The flow's clock-tree hook builds the upper tree in the placed database and
+leaves only the leaves under it to the stock tree builder.
 
-``clk_reg`` has its own small tree at the west end of the north band, which
-reaches the register-port front, its synchronizers and the ``clk_reg`` reset
-synchronizer.
+- A trunk of two BUFx16f at mid-height takes the clock past the first three
+  pin channels to the fourth, about 190 um from the west edge. There a
+  repeated branch goes down into the south band and another up into the
+  north band.
+- In each band a spine runs east to the last channel and west to the first,
+  with a tap at every channel it passes and BUFx12f repeaters at most 150 um
+  apart. The register file at the west end of the north band is fed from the
+  root by a short branch of its own.
+- Every sink joins the nearest tap on its own side of the macro row. A tap
+  drives up to three buffers: one for the macro clock pins of its channel, one
+  for the clock gates near it, and one for the free registers, under which the
+  builder makes a leaf tree of clusters of at most 30 sinks within 50 um.
+- Every clock gate is an ICGx4 at the centre of its registers. A gate whose
+  registers lie on both sides of the row is cloned, so that no gated net
+  crosses the row, and a gate of more than 256 registers is split into two.
+- Once the leaves exist, the latest sink sets the target, and every tap
+  buffer and gate whose latest sink comes earlier gets BUFx4f delay buffers
+  of about 18 ps each at its input, as many as fit below the target.
+
+The tree uses SLVT cells, which make up about 3% of the cells against the cap
+of 25%, and the nets that drive its buffers and gates are routed on M6 and
+M7, whose resistance is about 40% below that of M4 and M5. The macro clock
+pins hang on the same tree as the registers, so that the macros are clocked
+with the registers that launch and capture their data.
+
+The farthest sinks, the macro clock pins of bank 7 and the east end of the
+south band, lie about 500 um of Manhattan wire from the pin. A repeated stage
+of SLVT BUFx12f on M7 covers about 150 um at 0.33 ps/um at the slow corner,
+against 0.51 ps/um for LVT cells on M5, so the wire costs about 165 ps. The
+tap, the gate and the two or three leaf levels under it add about 150 ps, which
+leaves about 35 ps of the 350 ps limit. The plan's estimate of 310 ps did not
+count the gate level, and the stock builder with LVT cells on M4 and M5 gave
+503 ps.
+
+``clk_reg`` has its own small tree from the builder at the west end of the
+north band, which reaches the register-port front, its synchronizers and the
+``clk_reg`` reset synchronizer.
 
 Sizes and margins
 =================

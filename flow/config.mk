@@ -7,7 +7,8 @@ export VERILOG_FILES ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 export SDC_FILE = $(FLOW_ROOT)/constraints/bms_flow.sdc
 
 # libraries and corners
-export ASAP7_USE_VT = LVT RVT
+# SLVT serves the clock tree only and is barred elsewhere (Makefile)
+export ASAP7_USE_VT = LVT RVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export CORNERS = slow fast
@@ -48,21 +49,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
 
 # clock tree
-# Repair after the tree runs in the post-tree hook, which reads the flow
-# constraints again once the tree exists. SDC_FILE is unset by then.
+# The hook builds the clk_l2 trunk, spines and taps and hands the leaf nets to
+# the tree builder through CTS_ARGS. Repair after the tree runs in the
+# post-tree hook, which reads the flow constraints again once the tree exists.
+# SDC_FILE is unset by then.
+export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/clock_tree.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL = $(FLOW_ROOT)/flow/scripts/cts_pre.tcl
-export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/cts_post.tcl
-export CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-	-root_buf BUFx24_ASAP7_75t_L \
-	-sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 80 \
-	-repair_clock_nets -apply_ndr none
-# leaf drivers far ahead of the latest register get delay buffers
-export CLOCK_DELAY_BUFFER = BUFx12_ASAP7_75t_L
-export CLOCK_DELAY_STEP_PS = 22
-export CLOCK_SKEW_TARGET_PS = 60
 export SCAN_ENABLE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 # the SRAM inputs need about 50 ps of hold at every corner
 export HOLD_SLACK_MARGIN = 10

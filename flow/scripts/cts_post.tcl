@@ -14,7 +14,8 @@ report_clock_skew -setup
 report_checks -path_delay max -scenes slow -format slack_only
 report_checks -path_delay min -scenes fast -format slack_only
 
-source [file join [file dirname [info script]] clock_balance.tcl]
+set ::env(CLOCK_TREE_STAGE) post
+source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] scan_enable_delay.tcl]
 estimate_parasitics -placement
 report_clock_skew -setup
@@ -22,7 +23,7 @@ report_clock_skew -setup
 # Hold is mended with the kit's delay cells, which the platform bars along
 # with the other weak cells. With buffers alone the resizer stopped at its
 # limit (RSZ-0060) after 7,324 of them.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # setup, then hold at both corners
 repair_timing_helper -setup
