@@ -119,8 +119,8 @@ picture:
 .PHONY: signoff
 signoff:
 	$(MAKE) handoff
-	$(MAKE) eco
 	status=0; \
+	$(MAKE) eco || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/base || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-scan-shift || status=1; \

@@ -625,9 +625,24 @@ most, by about 2,000 cells an entry.
      - 51% (commit b621a41)
 
 The measured cell area is less than half the estimate, so the core keeps the
-width that the macro row sets and is made lower, to 985 rows, which brings the
-macros, the synthesized cells and the taps to 50%. The block holds fewer cells
-than planned, and nothing is added to reach the planned size.
+width that the macro row sets and is made lower, which brings the macros, the
+synthesized cells and the taps to 50%. The row sets the width to 16 x 20.33 +
+8 x 14.015 = 437.40 um. The macros (54,192 um2), the synthesized cells (3,580
+um2) and the taps (about 400 um2) make 58,170 um2, so 50% needs a core of
+116,340 um2 and a height of 116,340 / 437.40 = 266.0 um, which rounds to 985
+rows of 0.27 um, or 265.95 um. The ratio is then 1.64:1, and a margin of
+1.08 um on each side (four rows) gives a die of 439.56 x 268.11 um. The block
+holds fewer cells than planned, and nothing is added to reach the planned
+size.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0dc5a0d, with ``EVICTION_DEPTH`` at 6. Synthesis
+gives 20,861 cells (3,580 um2). The core is 437.40 x 265.95 um and the die 439.56 x 268.11 um,
+as derived above, at 50% starting utilization. From here on an RTL change needs
+a reason from a report, a review or a failing test, and the ECO revision
+changes no RTL.
 
 Timing budgets
 --------------

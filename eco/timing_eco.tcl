@@ -198,8 +198,8 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $work/antennas.log
 
-# fill with the base's own masters
-filler_placement [lsearch -all -inline -not -glob $::env(FILL_CELLS) *_SL]
+# fill, with SLVT fill beside the SLVT clock cells
+filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 

@@ -47,6 +47,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_ROOT)/flow/scripts/place_repair.tcl
+# Slew is repaired to 20% under Liberty's 320 ps, since routed wires came out
+# up to 15% slower than the estimates that repair works from.
+export SLEW_MARGIN = 20
 
 # clock tree
 # The hook builds the clk_l2 trunk, spines and taps and hands the leaf nets to

@@ -4,8 +4,8 @@ clk_l2 clock tree
 
 The specification limits the insertion delay of ``clk_l2`` to 350 ps and its
 skew to 80 ps, over every flop and every SRAM clock pin, in both revisions.
-Three tree structures were built on the placed database of commit b621a41 and
-measured with ``scripts/check_clock_tree.tcl`` (latest and earliest late
+Three tree structures were built on the placed database of commit b621a41,
+and a fourth in the flow of commit 49006ed, each measured with ``scripts/check_clock_tree.tcl`` (latest and earliest late
 arrival at every sink, slow corner with 5% derate). "Estimate" is the
 placement estimate with the platform's clock wire of 51 ohm/um, "global route"
 uses parasitics from a global route, "extracted" the routed database.
@@ -40,15 +40,51 @@ uses parasitics from a global route, "extracted" the routed database.
      - 291 / 49 (global route)
      - 860, 41 gates
 
-None meets the insertion limit at the slow corner. The spine meets the skew
-limit once routed and the fast corner fully. The traces show why: a chain of
-BUFx12f repeats at best 0.51 ps/um on M5 at the slow corner, and the bank 7
-SRAM clock pins lie 499 um (Manhattan) from the west pin, so the wire alone
-costs about 255 ps before the last stage. The 23 clock gates add one level and
-a subtree of up to about 125 ps under each gate. The plan's estimate of about
-310 ps did not count the gate level.
+   * - the spine above with SLVT buffers and gates (BUFx16f, BUFx12f at
+       most 150 um apart, ICGx4), non-leaf clock nets on M6 and M7, in the
+       flow's clock-tree hook (commit 49006ed, routed)
+     - 320 / not measured (the hook's own balancing estimate, M7 wire)
+     - 317.6 / 31.7 (extracted; 345.8 / 38.4 at global route)
+     - 221.6 / 39.8 (extracted)
+     - 648 and 139 delay buffers, 41 gates
 
-The routed base therefore keeps the stock tree (commit e907574) and the target
-stays open in ``signoff/pending``. The next attempt moves the clock buffers and
-gates to SLVT, which the specification allows within its 25% cap (the tree is
-under 4% of the cells), and takes the spine into the flow.
+The first three structures miss the insertion limit at the slow corner. The
+spine meets the skew limit once routed and the fast corner fully. The traces
+show why the first three miss: a chain of LVT BUFx12f repeats at best 0.51
+ps/um on M5 at the slow corner, and the bank 7 SRAM clock pins lie 499 um
+(Manhattan) from the west pin, so the wire alone costs about 255 ps before
+the last stage. The 23 clock gates add one level and a subtree of up to about
+125 ps under each gate. The plan's estimate of about 310 ps did not count the
+gate level.
+
+A chain of buffers placed on the placed database and timed at the slow corner
+gives the stage delay per micron for each cell, Vt and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repeater, span
+     - M5 (ps/um)
+     - M7 (ps/um)
+   * - BUFx12f LVT, 140 um
+     - 0.506
+     - 0.389
+   * - BUFx12f SLVT, 140 um
+     - 0.440
+     - 0.334
+   * - BUFx16f SLVT, 165 um
+     - 0.468
+     - 0.347
+
+SLVT cells and the lower resistance of M6 and M7 together take a third off
+the wire delay, about 85 ps on the longest branch. The global router takes the
+clock layer range only for nets that drive no register or macro clock pin, so
+the leaves still route as signals from M2. The fourth structure is the third
+with these two changes, and it meets both limits at both corners with 32 ps
+of margin at the slow corner. The tree is about 3% of the cells, all SLVT; the
+rest of the base stays LVT and RVT.
+
+One further change was tried outside the flow on the placement of commit
+49006ed and dropped: splitting every gate's registers into clones of at most
+160 (32 clones instead of 18) made the gate taps slower and raised insertion
+at global route from 336.3 to 343.7 ps.

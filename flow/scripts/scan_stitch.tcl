@@ -293,12 +293,30 @@ set summary {}
 for { set index 0 } { $index < [llength $chains] } { incr index } {
   set chain [lindex $chains $index]
 
+  # The flow buffers its input ports before global placement, when the scan
+  # inputs drive nothing yet, so each gets its buffer here, at the pin. A port
+  # whose first flop is far away picked up a repair buffer later, and the
+  # others had none.
   set scan_in [$block findBTerm "scan_in\[$index\]"]
-  set net [$scan_in getNet]
-  if { $net eq "NULL" } {
-    set net [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $net
+  set port_net [$scan_in getNet]
+  if { $port_net eq "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  if { [llength [$port_net getITerms]] > 0 } {
+    utl::error FLW 529 "Scan stitch: scan_in\[$index\] already feeds\
+      [[[lindex [$port_net getITerms] 0] getInst] getName]."
+  }
+  regsub {^SDFHx[0-9]+} [[[lindex $chain 0] getMaster] getName] BUFx2 buffer_name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_name] \
+    "scan_in_buffer_$index"]
+  lassign [$scan_in getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $net
+
   set wire 0
   set previous ""
   foreach flop $chain {

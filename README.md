@@ -13,11 +13,18 @@ ECO on the routed base database.
 
 ![routed layout](runs/layout.png)
 
-**The design is not signed off.** The base revision is routed to GDS and the
-whole sign-off has run on it: 25 checks pass, and setup (-0.4 ps), hold
-(-33 ps), clock-pin slew, two slew pins, four unbuffered scan inputs and the
-clock insertion delay and skew are open. The open items stand in
-[signoff/pending](signoff/pending) with their figures and causes.
+**The design is not signed off.** The base revision is routed to GDS and
+the whole sign-off has run on it (commit 49006ed): setup, hold, clocks, DRC,
+LVS, IR drop and 22 other checks pass, and the electrical check is open on two
+slew pins and four unbuffered scan inputs, whose fixes are in the flow from
+the next commit. The 1.04 GHz ECO revision is not yet signed off. The open
+items stand in [signoff/pending](signoff/pending) with their figures and
+causes.
+
+**RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6 and 20,861
+cells after synthesis. The core is 437.40 x 265.95 um (1.64:1) and the die
+439.56 x 268.11 um, which puts the macros, the synthesized cells and the taps
+at 50% of the core; the specification derives the outline (Sizes and margins).
 
 ## Targets and results
 
@@ -33,18 +40,20 @@ on the routed base of the commit named.
 | RTL line and branch coverage | 90% | 100%, 100% | b621a41, `make bench` |
 | Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | b621a41, `make bench` |
 | Cells after synthesis | about 50,000 | 20,861 at EVICTION_DEPTH 6 (the bound); see below | e907574, sign-off |
-| Cells after routing (without taps and fill) | | 29,376 | e907574, sign-off |
-| Utilization (cells, taps and macros over the core) | 50% | 51.4% | e907574, sign-off |
-| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | e907574, sign-off |
+| Cells after routing (without taps and fill) | | 28,479 | 49006ed, sign-off |
+| Utilization (cells, taps and macros over the core) | 50% | 51.3% | 49006ed, sign-off |
+| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | 49006ed, sign-off |
 | Placed WNS at 1.0 GHz | at least -50 ps | -25.7 ps functional | b621a41, runs/place-scan.rst |
-| Setup slack, func, slow corner | 0 | -0.4 ps | e907574, sign-off, runs/route-base.rst |
-| Hold slack, every mode and corner | 0 | -33.1 ps | e907574, sign-off |
-| Clock insertion delay, clk_l2, slow / fast | 350 ps | 503 / 335 ps | e907574, `make check-clock-tree` |
-| Clock skew, clk_l2, slow / fast | 80 ps | 91 / 65 ps | e907574, `make check-clock-tree` |
-| SLVT share of cells | at most 25% | 0% | e907574, `make check-vt-share` |
-| Static IR drop per rail | 2% | 1.34% (9.40 mV), each macro at 3.0 mW | e907574 database, 09231bf sign-off |
-| Power of the sustained workload | | 56.5 mW with the macro top-up | e907574 database, 09231bf sign-off |
-| DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | e907574, sign-off |
+| Setup slack, func, slow corner | 0 | +20.2 ps | 49006ed, sign-off |
+| Hold slack, every mode and corner | 0 | +0.9 ps (fast corner) | 49006ed, sign-off |
+| Clock-pin slew at the typical corner | 60 ps | 53.7 ps | 49006ed, sign-off |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | two pins over 320 ps (367 and 334 ps), four scan inputs unbuffered | 49006ed, sign-off |
+| Clock insertion delay, clk_l2, slow / fast | 350 ps | 317.6 / 221.6 ps | 49006ed, `make check-clock-tree`, runs/clock-tree.rst |
+| Clock skew, clk_l2, slow / fast | 80 ps | 31.7 / 39.8 ps | 49006ed, `make check-clock-tree` |
+| SLVT share of cells | at most 25% | 3.51% (the clock tree) | 49006ed, `make check-vt-share` |
+| Static IR drop per rail | 2% | 0.67% (4.66 mV), each macro at 3.0 mW | 49006ed, sign-off |
+| Power of the sustained workload | | 56.6 mW with the macro top-up | 49006ed, sign-off |
+| DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 49006ed, sign-off |
 | Scan shift through all 16 chains | pass | pass | e907574, `make check-scan-shift` |
 | No unknown control output after reset (four-state) | pass | pass | e907574, `make check-xprop` |
 | 1.04 GHz ECO revision, before its route | every target, at most 3% of instances touched | setup -1.0 ps, hold +5.1 ps estimated; 130 instances touched (0.44%), SLVT 0.07%; not yet routed and signed off | 13b6a80, `make eco`, runs/eco.rst |
@@ -92,7 +101,8 @@ installed sign-off command `signoff`, which judges the design. Only
 ## Open items
 
 Each open item stands in [signoff/pending](signoff/pending) with its figure.
-The clock tree misses the insertion limit with every structure tried so far
-(runs/clock-tree.rst); the next attempt moves the tree to SLVT cells. The
-remaining setup and hold misses are to be closed by a scripted ECO stage on
-the routed base.
+The clock tree now meets the insertion and skew limits with an SLVT spine on
+M6 and M7 (runs/clock-tree.rst). The electrical misses of the run of 49006ed
+are addressed in the flow (a slew margin in repair and a buffer at every scan
+input) and await the next run. The 1.04 GHz ECO revision has not yet been
+routed and signed off.
