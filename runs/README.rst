@@ -60,3 +60,13 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 5,185
      - route-base.rst
+   * - base, routed, SLVT clock spine
+     - 49006ed
+     - GDS, sign-off
+     - +20.2 (sign-off, func)
+     - 0
+     - +0.9
+     - 0
+     - 0 (router and deck)
+     - 5,097
+     - route-spine.rst

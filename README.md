@@ -54,8 +54,8 @@ on the routed base of the commit named.
 | Static IR drop per rail | 2% | 0.67% (4.66 mV), each macro at 3.0 mW | 49006ed, sign-off |
 | Power of the sustained workload | | 56.6 mW with the macro top-up | 49006ed, sign-off |
 | DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 49006ed, sign-off |
-| Scan shift through all 16 chains | pass | pass | e907574, `make check-scan-shift` |
-| No unknown control output after reset (four-state) | pass | pass | e907574, `make check-xprop` |
+| Scan shift through all 16 chains | pass | pass | 49006ed, `make check-scan-shift` |
+| No unknown control output after reset (four-state) | pass | pass | 49006ed, `make check-xprop` |
 | 1.04 GHz ECO revision, before its route | every target, at most 3% of instances touched | setup -1.0 ps, hold +5.1 ps estimated; 130 instances touched (0.44%), SLVT 0.07%; not yet routed and signed off | 13b6a80, `make eco`, runs/eco.rst |
 
 The cell count misses the planned 50,000 with the eviction buffer at its
