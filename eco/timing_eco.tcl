@@ -100,7 +100,7 @@ global_route -start_incremental
 eco_figures base $base
 
 # Rounds of repair, the cheapest change first. A Vt swap keeps the
-# footprint and the pins, so its nets keep their wires. Pin swaps, clones
+# footprint, so no cell moves. Pin swaps, clones
 # and buffer removal are not among the allowed changes. Setup buffering
 # stops with RSZ-0074 on a routed database (no global route for a resized
 # driver), so setup is repaired by swaps and sizes alone.
@@ -147,15 +147,16 @@ foreach inst $held {
 check_placement -verbose
 eco_figures placed $base
 
-# New, moved and resized cells lose the wires of their nets. A Vt swap
-# alone keeps them, since the twins have the same pins.
+# New, moved and resized cells lose the wires of their nets. A swap between
+# LVT and RVT keeps them, since those twins have the same pin shapes. The
+# SLVT pins differ, so a swap to SLVT leaves the old wires short of them.
 set changes [eco_changes $base $block]
 set rewired {}
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
     set inst [$block findInst $name]
     if {[dict exists $base $name] && [$inst getLocation] eq [lrange [dict get $base $name] 1 2]
-            && [regsub {_ASAP7_75t_S?[LR]$} [[$inst getMaster] getName] {}]
-               eq [regsub {_ASAP7_75t_S?[LR]$} [lindex [dict get $base $name] 0] {}]} {
+            && [regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {}]
+               eq [regsub {_ASAP7_75t_[LR]$} [lindex [dict get $base $name] 0] {}]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -173,26 +174,29 @@ utl::info FLW 703 "[dict size $rewired] nets to route again"
 global_route -end_incremental -congestion_report_file $work/congestion.rpt
 
 # The detailed router routes every net that has guides, over its old wires
-# too, so only the nets to be routed again keep theirs.
-foreach net [$block getNets] {
-    if {[dict exists $rewired [$net getName]]} {
-        if {[llength [$net getGuides]] == 0} {
-            utl::error FLW 705 "[$net getName] has no global route"
+# too, so only the nets to be routed again keep theirs. With Vt swaps alone
+# there is nothing to route.
+if {[dict size $rewired] > 0} {
+    foreach net [$block getNets] {
+        if {[dict exists $rewired [$net getName]]} {
+            if {[llength [$net getGuides]] == 0} {
+                utl::error FLW 705 "[$net getName] has no global route"
+            }
+        } else {
+            $net clearGuides
         }
-    } else {
-        $net clearGuides
     }
-}
 
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $work/route_drc.rpt -output_maze $work/maze.log -verbose 1 {*}$arguments
+    set arguments {}
+    append_env_var arguments dbProcessNode -db_process_node 1
+    append_env_var arguments OR_SEED -or_seed 1
+    append_env_var arguments OR_K -or_k 1
+    append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    detailed_route -output_drc $work/route_drc.rpt -output_maze $work/maze.log -verbose 1 {*}$arguments
+}
 if {![design_is_routed]} {
     utl::error FLW 704 "the ECO leaves unrouted nets"
 }

@@ -73,7 +73,7 @@ Work asks of hierarchical designs does not apply.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | self-checking testbench and its reference model |
 | constraints/ | SDC by clock and interface, one top file per mode (func, shift) and the flow's |
-| flow/ | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, placement repair, clock tree, routing, hand-off views |
+| flow/ | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, placement repair, clock tree, routing, slew repair on the routed layout, hand-off views |
 | eco/ | the timing ECO to 1.04 GHz on the routed base |
 | signoff/ | sign-off configuration, the specification's locked limits and the pending list |
 | scripts/ | the project's own checks for what sign-off does not measure |
