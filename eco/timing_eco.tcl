@@ -96,7 +96,6 @@ utl::info FLW 702 "clock tree frozen: $clock_cells cells, $clock_nets nets"
 
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
-global_route -start_incremental
 eco_figures base $base
 
 # Rounds of repair, the cheapest change first. A Vt swap keeps the
@@ -111,9 +110,42 @@ proc round {label args} {
     global_route -start_incremental
     return [eco_figures $label $base]
 }
+# The first round moves RVT cells on the failing paths to LVT. It runs
+# before the incremental global route starts, which would otherwise take up
+# the nets of every swapped cell and drop their wires. The resizer's own Vt
+# swap would go to SLVT.
+proc lvt_round {margin} {
+    global base
+    set block [ord::get_db_block]
+    for {set pass 0} {$pass < 20 && [sta::worst_slack -max -corner slow] < $margin} {incr pass} {
+        set swaps {}
+        foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
+                    continue
+                }
+                set inst [[sta::sta_to_db_pin $pin] getInst]
+                if {[$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+                    continue
+                }
+                dict set swaps [$inst getName] ${stem}L
+            }
+        }
+        if {[dict size $swaps] == 0} {
+            break
+        }
+        dict for {name master} $swaps {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        }
+        utl::info FLW 709 "LVT round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
+    }
+    return [eco_figures lvt_swap $base]
+}
 set margin $::env(ECO_SETUP_MARGIN)
-round vt_swap -setup -setup_margin $margin -sequence vt_swap
-set changes [round sizeup -setup -setup_margin $margin -sequence sizeup,vt_swap]
+lvt_round $margin
+global_route -start_incremental
+set changes [round sizeup -setup -setup_margin $margin -sequence sizeup]
 
 # Hold buffers take what the setup rounds left of the limit. The round
 # runs only on a miss, since hold buffering on a routed database can stop
@@ -147,16 +179,15 @@ foreach inst $held {
 check_placement -verbose
 eco_figures placed $base
 
-# New, moved and resized cells lose the wires of their nets. A swap between
-# LVT and RVT keeps them, since those twins have the same pin shapes. The
-# SLVT pins differ, so a swap to SLVT leaves the old wires short of them.
+# New, moved and resized cells lose the wires of their nets. A Vt swap
+# alone keeps them, since the twins have the same pin shapes.
 set changes [eco_changes $base $block]
 set rewired {}
 foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
     set inst [$block findInst $name]
     if {[dict exists $base $name] && [$inst getLocation] eq [lrange [dict get $base $name] 1 2]
-            && [regsub {_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {}]
-               eq [regsub {_ASAP7_75t_[LR]$} [lindex [dict get $base $name] 0] {}]} {
+            && [regsub {_ASAP7_75t_S?[LR]$} [[$inst getMaster] getName] {}]
+               eq [regsub {_ASAP7_75t_S?[LR]$} [lindex [dict get $base $name] 0] {}]} {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -170,8 +201,15 @@ foreach name [concat [dict get $changes added] [dict get $changes resized] [dict
         dict set rewired [$net getName] 1
     }
 }
-utl::info FLW 703 "[dict size $rewired] nets to route again"
 global_route -end_incremental -congestion_report_file $work/congestion.rpt
+
+# nets that the incremental global route took up have lost their wires too
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set rewired [$net getName] 1
+    }
+}
+utl::info FLW 703 "[dict size $rewired] nets to route again"
 
 # The detailed router routes every net that has guides, over its old wires
 # too, so only the nets to be routed again keep theirs. With Vt swaps alone
@@ -197,7 +235,8 @@ if {[dict size $rewired] > 0} {
     append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     detailed_route -output_drc $work/route_drc.rpt -output_maze $work/maze.log -verbose 1 {*}$arguments
 }
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
+    write_db $work/unrouted.odb
     utl::error FLW 704 "the ECO leaves unrouted nets"
 }
 check_antennas -report_file $work/antennas.log
