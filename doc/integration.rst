@@ -36,10 +36,10 @@ Clocks and resets
 
 ``clk_l2`` must arrive at the west pin already divided from the core clock, at
 1.0 GHz for the base and 1.04 GHz for the ECO revision. The block's own tree
-adds at most 350 ps of insertion delay. On the routed base of commit 49006ed
-the latest ``clk_l2`` sink is clocked 317.6 ps after the pin at the slow corner
-and 221.6 ps at the fast corner, with a mean arrival of 280 ps at the slow
-corner. The parent balances the L2 data banks
+adds at most 350 ps of insertion delay. On the routed base of commit 2a4c189
+the latest ``clk_l2`` sink is clocked 321.3 ps after the pin at the slow corner
+and 221.2 ps at the fast corner, with a mean arrival of 285 ps at the slow
+corner. The 1.04 GHz revision keeps the tree. The parent balances the L2 data banks
 and the fetch unit against the block's clock latency from the timing model, so
 that the skew at the register-to-register interfaces stays within the port
 budgets (40% of the period outside the block on the L2 controller ports, 50% on

@@ -722,20 +722,28 @@ Clock insertion
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Estimate
+     - Measured, slow / fast
      - Limit
    * - ``clk_l2`` insertion delay
-     - about 310 ps
+     - about 315 ps
+     - 321.3 / 221.2 ps
      - 350 ps
    * - ``clk_l2`` skew
      -
+     - 30.7 / 30.5 ps
      - 80 ps
    * - ``clk_reg`` insertion delay
      - small, one local tree
+     - 141.9 / 88.3 ps
      - 350 ps
+
+The measured figures are those of the routed base of commit 2a4c189 with
+extracted parasitics, from ``scripts/check_clock_tree.tcl``. The ECO keeps the
+tree, and its database gives the same figures.
 
 Both limits hold in both revisions, because the L2 data banks and the fetch
 unit balance against this clock (Statement of Work: Burbot-BMS, Technical

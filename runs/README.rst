@@ -70,3 +70,33 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 5,097
      - route-spine.rst
+   * - release, ``make signoff`` in a clean clone
+     - b879ade
+     - GDS, sign-off, own checks; the ECO stopped
+     - +21.5 (sign-off, func)
+     - 0
+     - +5.4
+     - 0
+     - 0 (router and deck)
+     - 5,127
+     - release-b879ade.rst
+   * - base, slew repair on the routed layout
+     - 2a4c189
+     - GDS, SIGNOFF PASS
+     - +21.5 (sign-off, func)
+     - 0
+     - +5.4
+     - 0
+     - 0 (router and deck)
+     - 5,127
+     - release-b879ade.rst
+   * - 1.04 GHz ECO on the base of 2a4c189
+     - c86d871
+     - GDS, SIGNOFF PASS of the ECO revision
+     - +11.1 (sign-off, func, 961.5 ps)
+     - 0
+     - +5.4
+     - 0
+     - 0 (router and deck)
+     - 5,127
+     - eco-lvt.rst

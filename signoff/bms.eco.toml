@@ -24,3 +24,7 @@ max = 3.0
 start = "build/flow/results/asap7/bms/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
+
+# the sustained workload at the revision's clock
+[power]
+workload = "test=workload +period_ns=0.9615"

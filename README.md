@@ -13,13 +13,14 @@ ECO on the routed base database.
 
 ![routed layout](runs/layout.png)
 
-**The design is not signed off.** The base revision is routed to GDS and
-the whole sign-off has run on it (commit 49006ed): setup, hold, clocks, DRC,
-LVS, IR drop and 22 other checks pass, and the electrical check is open on two
-slew pins and four unbuffered scan inputs, whose fixes are in the flow from
-the next commit. The 1.04 GHz ECO revision is not yet signed off. The open
-items stand in [signoff/pending](signoff/pending) with their figures and
-causes.
+**The base revision at 1.0 GHz is signed off.** `signoff run
+signoff/bms.toml` gives SIGNOFF PASS (29 checks passed, none open) on the
+routed base built by the flow of commit 2a4c189, run at commit 7880439, and
+the project's own checks pass on it. The
+1.04 GHz revision, made by a timing ECO of fourteen RVT-to-LVT swaps on a copy
+of that database (0.05% of the instances touched, SLVT 3.62%), gives SIGNOFF
+PASS with its own configuration (`-D variant=eco`, 29 checks passed), run at
+the same commit (out folder build/signoff/eco2). The pending list is empty.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6 and 20,861
 cells after synthesis. The core is 437.40 x 265.95 um (1.64:1) and the die
@@ -30,7 +31,11 @@ at 50% of the core; the specification derives the outline (Sizes and margins).
 
 Figures at the slow corner (SS, 0.63 V, 100 C) unless stated. The run records
 are in [runs/](runs/README.rst). "Sign-off" is `signoff run signoff/bms.toml`
-on the routed base of the commit named.
+on the routed base built by the flow of the commit named; for 2a4c189 it ran at
+commit 7880439 (out folder build/signoff/base6). The last `make signoff` from a
+clean clone ran at commit b879ade (runs/release-b879ade.rst); the base of
+2a4c189 and the ECO were built in the working checkout with the same commands
+and thread count.
 
 | Target | Limit | Measured | Commit, run |
 |---|---|---|---|
@@ -40,23 +45,25 @@ on the routed base of the commit named.
 | RTL line and branch coverage | 90% | 100%, 100% | b621a41, `make bench` |
 | Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | b621a41, `make bench` |
 | Cells after synthesis | about 50,000 | 20,861 at EVICTION_DEPTH 6 (the bound); see below | e907574, sign-off |
-| Cells after routing (without taps and fill) | | 28,479 | 49006ed, sign-off |
-| Utilization (cells, taps and macros over the core) | 50% | 51.3% | 49006ed, sign-off |
-| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | 49006ed, sign-off |
+| Cells after routing (without taps and fill) | | 28,874 | 2a4c189, sign-off |
+| Utilization (cells, taps and macros over the core) | 50% | 51.3% | 2a4c189, sign-off |
+| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | 2a4c189, sign-off |
 | Placed WNS at 1.0 GHz | at least -50 ps | -25.7 ps functional | b621a41, runs/place-scan.rst |
-| Setup slack, func, slow corner | 0 | +20.2 ps | 49006ed, sign-off |
-| Hold slack, every mode and corner | 0 | +0.9 ps (fast corner) | 49006ed, sign-off |
-| Clock-pin slew at the typical corner | 60 ps | 53.7 ps | 49006ed, sign-off |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | two pins over 320 ps (367 and 334 ps), four scan inputs unbuffered | 49006ed, sign-off |
-| Clock insertion delay, clk_l2, slow / fast | 350 ps | 317.6 / 221.6 ps | 49006ed, `make check-clock-tree`, runs/clock-tree.rst |
-| Clock skew, clk_l2, slow / fast | 80 ps | 31.7 / 39.8 ps | 49006ed, `make check-clock-tree` |
-| SLVT share of cells | at most 25% | 3.51% (the clock tree) | 49006ed, `make check-vt-share` |
-| Static IR drop per rail | 2% | 0.67% (4.66 mV), each macro at 3.0 mW | 49006ed, sign-off |
-| Power of the sustained workload | | 56.6 mW with the macro top-up | 49006ed, sign-off |
-| DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 49006ed, sign-off |
-| Scan shift through all 16 chains | pass | pass | 49006ed, `make check-scan-shift` |
-| No unknown control output after reset (four-state) | pass | pass | 49006ed, `make check-xprop` |
-| 1.04 GHz ECO revision, before its route | every target, at most 3% of instances touched | setup -1.0 ps, hold +5.1 ps estimated; 130 instances touched (0.44%), SLVT 0.07%; not yet routed and signed off | 13b6a80, `make eco`, runs/eco.rst |
+| Setup slack, func, slow corner | 0 | +21.5 ps | 2a4c189, sign-off |
+| Hold slack, every mode and corner | 0 | +5.4 ps (fast corner) | 2a4c189, sign-off |
+| Clock-pin slew at the typical corner | 60 ps | 55.2 ps | 2a4c189, sign-off |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass | 2a4c189, sign-off |
+| Clock insertion delay, clk_l2, slow / fast | 350 ps | 321.3 / 221.2 ps | 2a4c189, `make check-clock-tree`, runs/clock-tree.rst |
+| Clock skew, clk_l2, slow / fast | 80 ps | 30.7 / 30.5 ps | 2a4c189, `make check-clock-tree` |
+| SLVT share of cells | at most 25% | 3.62% (the clock tree) | 2a4c189, `make check-vt-share` |
+| Static IR drop per rail | 2% | 0.68% (4.77 mV), each macro at 3.0 mW | 2a4c189, sign-off |
+| Power of the sustained workload | | 56.7 mW with the macro top-up | 2a4c189, sign-off |
+| DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 2a4c189, sign-off |
+| Scan shift through all 16 chains | pass | pass | 2a4c189, `make check-scan-shift` |
+| No unknown control output after reset (four-state) | pass | pass | 2a4c189, `make check-xprop` |
+| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +11.1 ps, +5.4 ps | c86d871 ECO on the 2a4c189 base, sign-off `-D variant=eco` |
+| 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 14 (0.05%), 3.62% | c86d871, `make eco-signoff`, runs/eco-lvt.rst |
+| 1.04 GHz ECO: static IR drop, power | 2% | 0.71% (4.96 mV), 58.7 mW | c86d871, sign-off `-D variant=eco` |
 
 The cell count misses the planned 50,000 with the eviction buffer at its
 largest accepted depth: synthesis gave 19,357 cells at depth 4 and 21,083 at
@@ -100,9 +107,8 @@ installed sign-off command `signoff`, which judges the design. Only
 
 ## Open items
 
-Each open item stands in [signoff/pending](signoff/pending) with its figure.
-The clock tree now meets the insertion and skew limits with an SLVT spine on
-M6 and M7 (runs/clock-tree.rst). The electrical misses of the run of 49006ed
-are addressed in the flow (a slew margin in repair and a buffer at every scan
-input) and await the next run. The 1.04 GHz ECO revision has not yet been
-routed and signed off.
+[signoff/pending](signoff/pending) is empty: both revisions pass sign-off.
+The cell count stays at about 29,000 against the planned 50,000 (see above).
+The last clean-clone `make signoff` ran at commit b879ade, before the slew
+repair and the ECO fixes, and stopped at the ECO; the next one is to confirm
+the figures of 2a4c189 and c86d871 from a clean checkout.
