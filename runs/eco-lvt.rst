@@ -67,7 +67,8 @@ dont-use list says.
 variant=eco``. Its first run failed power and IR drop, because the workload
 still ran ``clk_l2`` at 1.0 ns; the configuration now passes the bench the
 revision's period (``+period_ns=0.9615``). The second run (out folder
-build/signoff/eco2, figures recorded in runs/signoff.csv) gives::
+build/signoff/eco2, configuration of commit a5367b9, figures recorded in
+runs/signoff.csv) gives::
 
    SIGNOFF PASS bms-eco: 29 passed; not applicable: antenna, rebuilt, levels,
    faults, record

@@ -13,14 +13,16 @@ ECO on the routed base database.
 
 ![routed layout](runs/layout.png)
 
-**The base revision at 1.0 GHz is signed off.** `signoff run
-signoff/bms.toml` gives SIGNOFF PASS (29 checks passed, none open) on the
-routed base built by the flow of commit 2a4c189, run at commit 7880439, and
-the project's own checks pass on it. The
-1.04 GHz revision, made by a timing ECO of fourteen RVT-to-LVT swaps on a copy
-of that database (0.05% of the instances touched, SLVT 3.62%), gives SIGNOFF
-PASS with its own configuration (`-D variant=eco`, 29 checks passed), run at
-the same commit (out folder build/signoff/eco2). The pending list is empty.
+**Both revisions pass sign-off, run by run.** `signoff run signoff/bms.toml`
+gives SIGNOFF PASS (29 checks passed, none open) on the routed base built by
+the flow of commit 2a4c189, run at commit 7880439, and the project's own checks
+pass on it. The 1.04 GHz revision, made by a timing ECO of fourteen RVT-to-LVT
+swaps on a copy of that database (0.05% of the instances touched, SLVT 3.62%),
+gives SIGNOFF PASS with its own configuration (`-D variant=eco`, 29 checks
+passed, configuration of commit a5367b9). The pending list is empty. These
+runs were made in the working checkout; the design counts as signed off once
+one `make signoff` from a clean checkout gives the same, and the last such run
+(commit b879ade) predates the slew repair and the ECO fixes.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6 and 20,861
 cells after synthesis. The core is 437.40 x 265.95 um (1.64:1) and the die
@@ -61,9 +63,9 @@ and thread count.
 | DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 2a4c189, sign-off |
 | Scan shift through all 16 chains | pass | pass | 2a4c189, `make check-scan-shift` |
 | No unknown control output after reset (four-state) | pass | pass | 2a4c189, `make check-xprop` |
-| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +11.1 ps, +5.4 ps | c86d871 ECO on the 2a4c189 base, sign-off `-D variant=eco` |
+| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +11.1 ps, +5.4 ps | c86d871 ECO on the 2a4c189 base, sign-off `-D variant=eco` at a5367b9 |
 | 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 14 (0.05%), 3.62% | c86d871, `make eco-signoff`, runs/eco-lvt.rst |
-| 1.04 GHz ECO: static IR drop, power | 2% | 0.71% (4.96 mV), 58.7 mW | c86d871, sign-off `-D variant=eco` |
+| 1.04 GHz ECO: static IR drop, power | 2% | 0.71% (4.96 mV), 58.7 mW | c86d871, sign-off `-D variant=eco` at a5367b9 |
 
 The cell count misses the planned 50,000 with the eviction buffer at its
 largest accepted depth: synthesis gave 19,357 cells at depth 4 and 21,083 at
