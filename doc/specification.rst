@@ -603,7 +603,7 @@ most, by about 2,000 cells an entry.
      - Planned
      - Measured
    * - standard cells after synthesis
-     - about 50,000
+     - about 50,000 in the Statement of Work, corrected to about 21,000
      - 20,861 (commit 6dffc34)
    * - standard-cell area after synthesis
      - about 7,700 um2
@@ -620,6 +620,9 @@ most, by about 2,000 cells an entry.
    * - core outline
      - about 437 x 273 um
      - 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um
+   * - die area
+     - at most 118,000 um2 from RTL freeze
+     - 117,850 um2
    * - utilization after placement with scan
      - 50%
      - 51% (commit b621a41)
@@ -634,6 +637,15 @@ rows of 0.27 um, or 265.95 um. The ratio is then 1.64:1, and a margin of
 1.08 um on each side (four rows) gives a die of 439.56 x 268.11 um. The block
 holds fewer cells than planned, and nothing is added to reach the planned
 size.
+
+The planned size is therefore corrected to about 21,000 synthesized cells
+(about 860 an entry at ``EVICTION_DEPTH`` 6), or about 29,000 after routing
+with buffers, hold cells and the clock tree. The sign-off limit on cells is
+twice the corrected figure, 42,000. The Statement of Work's 50,000 is an
+estimate that the full function does not reach (Statement of Work:
+Burbot-BMS, Function), and nothing is added or removed to meet it. The die
+area at RTL freeze, 439.56 x 268.11 = 117,850 um2, is held by a sign-off goal
+of at most 118,000 um2.
 
 RTL freeze
 ----------

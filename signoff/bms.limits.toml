@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 42000
 
 [limits]
 ir_drop_pct = 2.0
@@ -72,3 +72,7 @@ min = 1000
 [[goal]]
 figure = "bench_max_refill_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 118000
