@@ -69,9 +69,10 @@ flow-ci: $(FLOW_CONSTRAINTS)
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 
-# sign-off and the project's own checks
+# sign-off and the project's own checks; a release run adds --record
 SIGNOFF_CONFIG = signoff/bms.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?= --release
 
 include scripts/checks.mk
 
@@ -121,7 +122,7 @@ signoff:
 	$(MAKE) handoff
 	status=0; \
 	$(MAKE) eco || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/base || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-scan-shift || status=1; \
 	$(MAKE) checks-fault check-floorplan-fault check-scan-shift-fault || status=1; \
@@ -160,7 +161,7 @@ eco: $(FLOW_RESULTS)/6_final.odb
 
 eco-signoff:
 	ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb START_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco --out $(SIGNOFF_OUT)/eco
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
 
 # the shift check must fail on a chain with one link broken
 check-scan-shift-fault:
