@@ -48,21 +48,92 @@ final: $(FLOW_CONSTRAINTS)
 
 flow: final
 
+# Hand-off views of both revisions, one folder each. handoff-views writes them
+# from the databases already built, and so does each revision's own target.
 # Each Liberty view is written in a session with its own corner alone, since
 # with both loaded the fast view takes the slow clock-to-output times.
 HANDOFF = $(CURDIR)/build/handoff
+HANDOFF_REVISIONS = base eco
+HANDOFF_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+# the ECO keeps the chains of the base, so both are held to its stitch list
+HANDOFF_STITCHED = $(FLOW_WORK)/reports/asap7/bms/base/scan_chains.txt
+
+HANDOFF_ORFS_base = $(ORFS)
+HANDOFF_ODB_base = $(FLOW_RESULTS)/6_final.odb
+HANDOFF_SPEF_base = $(FLOW_RESULTS)/6_final.spef
+HANDOFF_GDS_base = $(FLOW_RESULTS)/6_final.gds
+HANDOFF_PERIOD_base = 1000.0
+HANDOFF_FUNC_SDC_base = constraints/bms_func.sdc
+
+# the ECO is timed as its own recipe times it, at 961.5 ps with its uncertainty
+HANDOFF_ORFS_eco = $(ORFS) FLOW_VARIANT=eco
+HANDOFF_ODB_eco = $(CURDIR)/$(ECO_OUT)/6_final.odb
+HANDOFF_SPEF_eco = $(CURDIR)/$(ECO_OUT)/6_final.spef
+HANDOFF_GDS_eco = $(CURDIR)/$(ECO_OUT)/6_final.gds
+HANDOFF_PERIOD_eco = 961.5
+HANDOFF_FUNC_SDC_eco = constraints/bms_func.sdc eco/clk_l2_uncertainty.sdc
+
+.PHONY: handoff-views $(HANDOFF_REVISIONS:%=handoff-views-%)
+.PHONY: handoff-check $(HANDOFF_REVISIONS:%=handoff-check-%) handoff-check-fault
 
 handoff: final
-	mkdir -p $(HANDOFF)
-	for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$mode \
-			VIEW_MODE=$$mode HANDOFF_DIR=$(HANDOFF) || exit 1; \
-	done
+	$(MAKE) eco
+	$(MAKE) handoff-views
+
+handoff-views: $(HANDOFF_REVISIONS:%=handoff-views-%)
+
+$(HANDOFF_REVISIONS:%=handoff-views-%): handoff-views-%:
+	rm -rf $(HANDOFF)/$*
+	mkdir -p $(HANDOFF)/$*
+	$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=views_abstract \
+		HANDOFF_ODB=$(HANDOFF_ODB_$*) HANDOFF_DIR=$(HANDOFF)/$*
+	$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_mode.tcl RUN_LOG_NAME_STEM=views_func \
+		HANDOFF_ODB=$(HANDOFF_ODB_$*) HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_DIR=$(HANDOFF)/$* \
+		CLK_L2_PERIOD=$(HANDOFF_PERIOD_$*) VIEW_MODE=func VIEW_SDC="$(HANDOFF_FUNC_SDC_$*)"
+	$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_mode.tcl RUN_LOG_NAME_STEM=views_shift \
+		HANDOFF_ODB=$(HANDOFF_ODB_$*) HANDOFF_SPEF=$(HANDOFF_SPEF_$*) HANDOFF_DIR=$(HANDOFF)/$* \
+		CLK_L2_PERIOD=$(HANDOFF_PERIOD_$*) VIEW_MODE=shift VIEW_SDC=constraints/bms_shift.sdc
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_corner.tcl RUN_LOG_NAME_STEM=views_$$corner \
-			CORNERS=$$corner HANDOFF_DIR=$(HANDOFF) || exit 1; \
+		$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views_corner.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			HANDOFF_ODB=$(HANDOFF_ODB_$*) HANDOFF_DIR=$(HANDOFF)/$* CORNERS=$$corner \
+			CLK_L2_PERIOD=$(HANDOFF_PERIOD_$*) VIEW_SDC="$(HANDOFF_FUNC_SDC_$*)" || exit 1; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/bms.gds
+	python3 scripts/scan_description.py $(HANDOFF)/$*/bms.v --stitched $(HANDOFF_STITCHED) \
+		--liberty-dir $(HANDOFF_LIBERTY) --output $(HANDOFF)/$*/bms_scan.txt
+	cp $(HANDOFF_GDS_$*) $(HANDOFF)/$*/bms.gds
+
+# Each view read back in a fresh session: the abstract and the timing models
+# as a macro in an empty top, the netlist with its parasitics and each mode's
+# constraints, the scan description against the netlist, the models' arcs
+# beside the routed block's own and the layout against the abstract.
+HANDOFF_CHECK = $(CURDIR)/build/checks/handoff
+
+handoff-check: $(HANDOFF_REVISIONS:%=handoff-check-%)
+
+$(HANDOFF_REVISIONS:%=handoff-check-%): handoff-check-%:
+	mkdir -p $(HANDOFF_CHECK)/$*
+	$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_macro.tcl RUN_LOG_NAME_STEM=handoff_macro \
+		HANDOFF_DIR=$(HANDOFF)/$* CHECK_DIR=$(HANDOFF_CHECK)/$* CLK_L2_PERIOD=$(HANDOFF_PERIOD_$*)
+	for mode in func shift; do \
+		$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist_$$mode \
+			HANDOFF_DIR=$(HANDOFF)/$* VIEW_MODE=$$mode || exit 1; \
+	done
+	$(HANDOFF_ORFS_$*) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_arcs.tcl RUN_LOG_NAME_STEM=handoff_arcs \
+		HANDOFF_ODB=$(HANDOFF_ODB_$*) HANDOFF_DIR=$(HANDOFF)/$* CHECK_DIR=$(HANDOFF_CHECK)/$* \
+		CLK_L2_PERIOD=$(HANDOFF_PERIOD_$*)
+	klayout -b -r scripts/handoff_gds.py -rd handoff=$(HANDOFF)/$*
+
+# the read-back must fail on an abstract cut short
+handoff-check-fault:
+	rm -rf $(HANDOFF_CHECK)/fault
+	mkdir -p $(HANDOFF_CHECK)/fault/views
+	cp $(HANDOFF)/base/bms_slow.lib $(HANDOFF)/base/bms_fast.lib $(HANDOFF_CHECK)/fault/views/
+	head -c 100000 $(HANDOFF)/base/bms.lef > $(HANDOFF_CHECK)/fault/views/bms.lef
+	if $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_macro.tcl RUN_LOG_NAME_STEM=handoff_macro_fault \
+		HANDOFF_DIR=$(HANDOFF_CHECK)/fault/views CHECK_DIR=$(HANDOFF_CHECK)/fault CLK_L2_PERIOD=$(HANDOFF_PERIOD_base) \
+		> $(HANDOFF_CHECK)/fault/check.log 2>&1; then \
+		echo "handoff_macro passed a truncated abstract"; exit 1; fi
+	grep -E '^\[ERROR ODB-0292\] LEF data from .*/bms.lef is discarded' $(HANDOFF_CHECK)/fault/check.log
 
 # through global placement, then the placed database is held to its constraints
 flow-ci: $(FLOW_CONSTRAINTS)
@@ -76,7 +147,7 @@ SIGNOFF_FLAGS ?= --release
 
 include scripts/checks.mk
 
-.PHONY: ci bench early check-floorplan check-floorplan-fault check-scan-shift signoff
+.PHONY: ci bench early check-floorplan check-floorplan-fault check-scan-shift signoff pin-table picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/bench
@@ -106,6 +177,11 @@ check-floorplan-fault:
 		echo "check_floorplan passed a turned macro"; exit 1; fi
 	grep -E '^FAIL .* is placed R0, MX expected' build/checks/floorplan_fault/check.log
 
+# the pin table of the integration notes, from the routed base
+pin-table:
+	ODB=$(FLOW_RESULTS)/6_final.odb OUTPUT=doc/pin_table.rst \
+		openroad -exit -no_init -no_splash scripts/pin_table.tcl
+
 # the README's picture, from the latest database given
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 picture:
@@ -114,14 +190,16 @@ picture:
 		openroad -exit -no_init -no_splash scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/checks/layout_boxes.txt runs/layout.png
 
-# Every stage from a clean checkout to both GDS files, then sign-off of both
-# revisions and the project's own checks. Each step runs even when an earlier
-# check fails, and the target fails if any did.
+# Every stage from a clean checkout to both revisions and their hand-off
+# views, then sign-off of both revisions and the project's own checks. Each
+# step runs even when an earlier check fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) handoff
+	$(MAKE) final
 	status=0; \
 	$(MAKE) eco || status=1; \
+	$(MAKE) -k handoff-views || status=1; \
+	$(MAKE) -k handoff-check handoff-check-fault || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/base || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-scan-shift || status=1; \

@@ -2,81 +2,240 @@
 Integration notes
 =================
 
-``bms`` is delivered as a hard block with one instance per core. The parent
-sees a rectangle with pins on all four edges, power on M8 and M9, and a
+``bms`` is delivered as a hard block with one instance per core, in two
+revisions. The base runs ``clk_l2`` at 1.0 GHz and ships in the first
+stepping. The ECO revision runs it at 1.04 GHz (0.9615 ns) and differs from
+the base only in the cells that the timing ECO swapped, so its outline, pins,
+power grid and clock tree are those of the base. The parent sees a rectangle
+of 439.56 x 268.11 um with signal pins on its edges, power on M8 and M9, and a
 routing blockage on M1 to M7 over the whole block.
+
+Figures that rest on the macro's Liberty view are estimates, because the
+``fakeram7_2048x39`` model has a typical corner only and is used unchanged at
+every corner. This covers the power of both revisions and every timing figure
+of a path that starts or ends at a macro pin.
 
 Views
 =====
 
-``make handoff`` writes the views of the base revision into
-``build/handoff``. The ECO revision writes the same set from its own database.
+``make handoff`` writes the views of each revision from its own routed
+database, the base into ``build/handoff/base`` and the ECO revision into
+``build/handoff/eco``. ``make signoff`` builds both sets as part of the
+release run.
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 78
 
-   * - View
+   * - File
      - Contents
-   * - GDS
+   * - ``bms.gds``
      - the routed block with fill, macros as the kit's abstracts
-   * - LEF
-     - abstract with pins on their edges and layers, obstructions on M1 to M7
-   * - Liberty
-     - one timing model for each corner (slow SS 0.63 V 100 C, fast FF), each
-       written in a session with only that corner loaded
-   * - netlist
-     - the final Verilog netlist with scan chains
-   * - SPEF
-     - parasitics for each corner
-   * - SDC
-     - the sign-off constraints of each mode (``func``, ``shift``)
+   * - ``bms.lef``
+     - abstract with signal pins on their edges and layers, obstructions on M1
+       to M7, and ``VDD`` and ``VSS`` pins on the M8 and M9 straps
+   * - ``bms_slow.lib``, ``bms_fast.lib``
+     - timing models at the slow (SS, 0.63 V, 100 C) and fast (FF) corners,
+       each written in a session with only its own corner loaded, without the
+       block's driving cells and with zero source latency
+   * - ``bms.v``
+     - the final Verilog netlist with the scan chains, without physical-only
+       cells
+   * - ``bms_slow.spef``, ``bms_fast.spef``
+     - parasitics for each corner. The kit has one set of extraction rules, so
+       both files carry the same resistances and capacitances
+   * - ``bms_func.sdc``, ``bms_shift.sdc``
+     - the constraints of each mode, written flat. The ECO revision's
+       functional file has ``clk_l2`` at 961.5 ps and keeps 30 ps of setup
+       uncertainty, as the sign-off limits require
+   * - ``bms_scan.txt``
+     - the scan description: for each chain its ports, clock and length, and
+       its flops in shift order with the inversion after each
 
-Clocks and resets
-=================
+The views were read back once in fresh OpenROAD and KLayout sessions, and two
+port arcs of each timing model were compared with the block's own timing of
+the same ports (runs/handoff-views.rst, ``make handoff-check``).
 
-``clk_l2`` must arrive at the west pin already divided from the core clock, at
-1.0 GHz for the base and 1.04 GHz for the ECO revision. The block's own tree
-adds at most 350 ps of insertion delay. On the routed base of commit 2a4c189
-the latest ``clk_l2`` sink is clocked 321.3 ps after the pin at the slow corner
-and 221.2 ps at the fast corner, with a mean arrival of 285 ps at the slow
-corner. The 1.04 GHz revision keeps the tree. The parent balances the L2 data banks
-and the fetch unit against the block's clock latency from the timing model, so
-that the skew at the register-to-register interfaces stays within the port
-budgets (40% of the period outside the block on the L2 controller ports, 50% on
-the prefill port).
+The timing models leave the 5% OCV derates of the block's constraints out of
+their input setup checks, because ``write_timing_model`` times those checks
+without them. Against the block's own derated timing the models are
+optimistic by 21.8 ps at the slow corner and 12.5 ps at the fast corner on
+``ev_valid``, while the clock-to-output arcs agree within 3.6 ps. A parent
+that times the block from the models keeps 25 ps of its input budgets in
+reserve, or derates the models' setup arcs itself.
 
-``clk_reg`` runs at 100 MHz and is asynchronous to ``clk_l2``. ``rst_l2_n`` and
-``rst_reg_n`` are asynchronous active-low inputs, each synchronized inside the
-block. Each must stay low for at least two edges of its own clock. A reset of
-one domain alone leaves the other running, as the interface document states.
+The abstract also carries obstructions on the six threshold-voltage implant
+layers, which come from the cells' own abstracts and do not block routing.
 
-Test
+Pins
 ====
+
+Pin positions are frozen from the base, so both revisions share this table.
+Budgets are the share of the period that the specification leaves outside the
+block (Statement of Work: Burbot-BMS, Technical Requirements). ``pf_stale`` is
+an output of the prefill port that the interface document defines.
+
+.. include:: pin_table.rst
+
+Clocks
+======
+
+``clk_l2`` enters the west edge on M6 at mid-height and must arrive already
+divided from the core clock. ``clk_reg`` runs at 100 MHz, asynchronous to
+``clk_l2``. The parent balances the L2 data banks and the fetch unit against
+the block's insertion delay below. The ECO froze the tree, and the two
+revisions have the same latencies to 0.1 ps.
+
+``rst_l2_n`` and ``rst_reg_n`` are asynchronous active-low inputs, each
+synchronized inside the block, and each must stay low for at least two edges
+of its own clock. A reset of one domain alone leaves the other running, as the
+interface document states.
+
+.. list-table:: Insertion delay from the clock pin (``make check-clock-tree``, extracted parasitics)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Latest (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``clk_l2``
+     - slow
+     - 7,213
+     - 321.3
+     - 290.6
+     - 306.6
+     - 30.7
+   * - ``clk_l2``
+     - fast
+     - 7,213
+     - 221.2
+     - 190.7
+     - 208.0
+     - 30.5
+   * - ``clk_reg``
+     - slow
+     - 140
+     - 141.9
+     - 125.3
+     - 139.3
+     - 16.7
+   * - ``clk_reg``
+     - fast
+     - 140
+     - 88.3
+     - 80.1
+     - 86.0
+     - 8.2
+
+The ``clk_l2`` sinks include the sixteen macro clock pins. The timing models
+give the ``clk_l2`` tree as clock tree paths of 244.4 ps (min) and 284.8 ps
+(max) at the slow corner and 166.3 ps and 200.8 ps at the fast corner, close
+to the mean arrival rather than the latest sink. The specification
+caps insertion at 350 ps and skew at 80 ps in both revisions. The figures come
+from the routed base of release 1.0 and the ECO database made from it
+(runs/release-1.0.rst).
+
+Port timing
+===========
+
+Every port is registered at once inside the block. The port delays of the
+block's own constraints are counted from the mean ``clk_l2`` arrival at the
+block's registers (285.0 ps at the slow corner in sign-off), so the budgets
+assume that the parent's registers at the other end of each port are clocked
+at that latency. The timing models carry the block's internal share of each
+port path, so the parent's timing of the pair needs no further figure from
+this page.
+
+.. list-table:: Budgets at the boundary
+   :header-rows: 1
+   :widths: 26 24 25 25
+
+   * - Ports
+     - Outside the block
+     - Base, 1.0 ns
+     - ECO, 0.9615 ns
+   * - ``ev_``, ``rf_``, ``inv_``
+     - 40% of the period
+     - 400 ps
+     - 384.6 ps
+   * - ``pf_``
+     - 50% of the period
+     - 500 ps
+     - 480.8 ps
+   * - ``reg_``
+     - 45% of the ``clk_reg`` period
+     - 4.5 ns
+     - 4.5 ns
+   * - ``scan_``
+     - 40% of the 10 ns shift period
+     - 4.0 ns
+     - 4.0 ns
+
+Inputs are driven in sign-off by a ``BUFx4_ASAP7_75t_L`` and outputs load 4 fF,
+8 fF on the prefill port. Hold at every port is checked against a minimum
+outside delay of zero.
+
+Scan chains
+===========
 
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The sixteen
 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to
-14 hold the ``clk_l2`` flops and chain 15 the ``clk_reg`` flops. Each chain
-inverts once for every flop it passes, because the ASAP7 scan flops have only
-an inverted output. A return from shift to functional mode needs a reset of
-both domains.
+14 hold the ``clk_l2`` flops and chain 15 the ``clk_reg`` flops, and no chain
+mixes clocks, so none needs a lockup latch. ``bms_scan.txt`` gives each
+chain's length and order. Each chain inverts once for every flop it passes,
+because the ASAP7 scan flops have only an inverted output, and the file gives
+the parity after each flop. A return from shift to functional mode needs a
+reset of both domains.
 
 Power
 =====
 
-The block's static IR drop is measured from feed points on M9 that stand for
-the core tile's bump grid (40 um per rail, 16 um pads), with one read bank and
-one write bank active and 3 mW in each active macro. The specification allows
-2% of the 0.63 V supply on each rail, and this figure covers the block alone.
-Drop in the parent's grid between the bumps and the block's M9 straps adds to
-it, so the parent must hold its own share to the die-level budget that it
-allots. The measured figures are in the README.
+.. list-table:: Power of the sustained workload and static IR drop (sign-off, typical corner)
+   :header-rows: 1
+   :widths: 34 33 33
 
-Floorplan constraints for the parent
-====================================
+   * - Figure
+     - Base, 1.0 GHz
+     - ECO, 1.04 GHz
+   * - total power
+     - 56.7 mW
+     - 58.7 mW
+   * - of which the macros
+     - 48.0 mW
+     - 49.7 mW
+   * - static IR drop, worst rail
+     - 0.68% (4.77 mV)
+     - 0.71% (4.96 mV)
 
-The outline is a rectangle of about 1.6:1, fixed at RTL freeze. The L2
-controller ports (``ev_``, ``rf_``, ``inv_``) are on the south edge, the
-prefill port (``pf_``) on the north edge, and the register port, both clocks
-and both resets on the west edge, with ``clk_l2`` on M6 at mid-height. The
-parent should place the L2 controller below the block and the front end above
-it, because the port budgets assume adjacent units.
+The workload writes one bank and reads another in every cycle. The sixteen
+macro clocks are not gated, so every macro draws about 2.8 mW from its clock
+alone, and each is topped up to the specification's 3 mW for the drop
+analysis. The macro figures are estimates.
+
+The drop is measured from feed points on M9 that stand for the core tile's
+bump grid: each rail's bumps are 43.2 um apart across the block and 40 um
+apart along it, with three points across a 16 um pad. The specification
+allows 2% of the 0.63 V supply on each rail for the die. The block takes at
+most 0.71% of it, so the parent keeps 1.29% (8.1 mV) for its own grid and the
+bumps above the block's M9 straps, since the two drops add.
+
+Outline and blockages
+=====================
+
+The die is 439.56 x 268.11 um (117,850 um2) and the core is inset by 1.08 um
+on each side. The sixteen macros stand in one row across the middle. The LEF
+abstract blocks M1 to M7 over the whole outline, so the parent routes no
+signal across the block. M8 and M9 carry the block's power straps (1.6 um wide
+on a 10.8 um pitch, ``VDD`` and ``VSS`` alternating), which the parent's grid
+meets with its own M9 and bumps. The pins sit on the die edge, so the parent
+leaves a routing channel along each edge that has pins.
+
+The L2 controller ports are on the south edge, the prefill port on the north
+edge, and the register port, both clocks and both resets on the west edge.
+The scan ports are on the east edge. The parent should place the L2
+controller below the block and the front end above it, because the port
+budgets assume adjacent units.

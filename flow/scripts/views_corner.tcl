@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(HANDOFF_ODB)
 set handoff $::env(HANDOFF_DIR)
 set corner $::env(CORNERS)
 
@@ -14,9 +14,12 @@ read_spef $handoff/bms_$corner.spef
 # driving cells of the block's own constraints, which would otherwise count
 # into every arc.
 set clock_tree_built 1
+set clk_l2_period $::env(CLK_L2_PERIOD)
 rename set_driving_cell block_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/bms_func.sdc
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
 rename set_driving_cell {}
 rename block_set_driving_cell set_driving_cell
 
