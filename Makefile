@@ -232,7 +232,7 @@ eco: $(FLOW_RESULTS)/6_final.odb
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef def) $(ECO_OUT)/
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc
-	printf '\nfinal database, one mode a session\n' >> $(ECO_OUT)/eco_report.txt
+	printf '\nfinal database, one mode and corner a session\n' >> $(ECO_OUT)/eco_report.txt
 	ECO_MODE=func ECO_SDC="constraints/bms_func.sdc eco/clk_l2_uncertainty.sdc" $(ECO_TIMING) RUN_LOG_NAME_STEM=6_9_timing_func
 	ECO_MODE=shift ECO_SDC=constraints/bms_shift.sdc $(ECO_TIMING) RUN_LOG_NAME_STEM=6_9_timing_shift
 	cat $(ECO_OUT)/eco_report.txt

@@ -46,9 +46,11 @@ extracted again and timed one mode a session by the flow, reads::
    shift  slow  setup WNS   4267.4  TNS       0.0   hold WNS     31.4
    shift  fast  setup WNS   4464.8  TNS       0.0   hold WNS     -0.3
 
-The shift-mode hold figure of -0.3 ps is the flow's own timing of a scan link
-between two register-file flops on different leaf trees, which the ECO does
-not touch. Sign-off times the same link on the base at +5.4 ps.
+The shift-mode hold figure of -0.3 ps is the flow's own timing of the input
+``ev_set[5]`` into ``u_intake.entry_set[5]``, with the port delay counted from
+a different reference register than sign-off's. Sign-off reads that path at
++8.9 ps and its worst shift hold at +5.4 ps. The cause, and the revised mode
+timing that now prints sign-off's figures, are in runs/timer-compare.rst.
 
 Two earlier attempts failed and led to this form. The release run of commit
 b879ade stopped on an empty guide set after the resizer's two SLVT swaps
