@@ -140,7 +140,7 @@ flow-ci: $(FLOW_CONSTRAINTS)
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
 
-# sign-off and the project's own checks; a release run adds --record
+# sign-off and the project's own checks
 SIGNOFF_CONFIG = signoff/bms.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?= --release
@@ -217,7 +217,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ECO_CORES) \
 ECO_TIMING = ECO_ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_OUT)/6_final.spef \
 	ECO_REPORT=$(CURDIR)/$(ECO_OUT)/eco_report.txt $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/mode_timing.tcl
 
-.PHONY: eco eco-signoff
+.PHONY: eco eco-signoff signoff-record
 
 eco: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(ECO_OUT) $(ECO_RESULTS)
@@ -236,6 +236,12 @@ eco: $(FLOW_RESULTS)/6_final.odb
 	ECO_MODE=func ECO_SDC="constraints/bms_func.sdc eco/clk_l2_uncertainty.sdc" $(ECO_TIMING) RUN_LOG_NAME_STEM=6_9_timing_func
 	ECO_MODE=shift ECO_SDC=constraints/bms_shift.sdc $(ECO_TIMING) RUN_LOG_NAME_STEM=6_9_timing_shift
 	cat $(ECO_OUT)/eco_report.txt
+
+# Renews runs/signoff.csv from the databases of a release run, outside CI.
+# A release run compares the record and cannot write it.
+signoff-record:
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/base-record
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco --record --out $(SIGNOFF_OUT)/eco-record
 
 eco-signoff:
 	ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb START_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl
