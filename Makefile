@@ -147,7 +147,7 @@ SIGNOFF_FLAGS ?= --release
 
 include scripts/checks.mk
 
-.PHONY: ci bench early check-floorplan check-floorplan-fault check-scan-shift signoff pin-table picture
+.PHONY: ci bench early check-floorplan check-floorplan-fault check-scan-shift signoff pin-table hold-cells picture
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/bench
@@ -181,6 +181,19 @@ check-floorplan-fault:
 pin-table:
 	ODB=$(FLOW_RESULTS)/6_final.odb OUTPUT=doc/pin_table.rst \
 		openroad -exit -no_init -no_splash scripts/pin_table.tcl
+
+# Hold cells of the base by the class of endpoint that they serve, with the
+# slack that each had with its cells taken out, once after the tree and once
+# routed. An analysis, not a check: it runs on the databases already built.
+HOLD_CELLS = $(CURDIR)/build/hold_cells
+hold-cells:
+	mkdir -p $(HOLD_CELLS)
+	for stage in 4_cts 6_final; do \
+		$(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/hold_cell_classes.tcl RUN_LOG_NAME_STEM=hold_cells_$$stage \
+			HOLD_ODB=$(FLOW_RESULTS)/$$stage.odb HOLD_MODE=flow HOLD_TABLE=$(HOLD_CELLS)/$$stage.tsv \
+			SCAN_CHAINS=$(HANDOFF_STITCHED) || exit 1; \
+	done
+	python3 scripts/hold_cell_table.py $(HOLD_CELLS)/6_final.tsv $(HOLD_CELLS)/4_cts.tsv > $(HOLD_CELLS)/table.rst
 
 # the README's picture, from the latest database given
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb

@@ -356,47 +356,92 @@ sign-off does not make because ``scan_en`` is constant in both of its modes.
 
 The estimated stages cannot be made exact. The smallest change that covers
 what the global-route repair sees near the limits is a pair of margins in
-flow/config.mk, applied by the repair after the tree and at global route.
-It rebuilds the base::
+flow/config.mk, applied by the repair at placement, after the tree and at
+global route, and by the ``scan_en`` delay chain::
 
-   # Repair after the tree and at global route works from estimated wires,
-   # which near the limits read hold up to 26 ps and setup up to 19 ps
-   # kinder than the extracted layout.
    export HOLD_SLACK_MARGIN = 30
    export SETUP_SLACK_MARGIN = 20
 
-in place of ``export HOLD_SLACK_MARGIN = 10``. The tree stage would still
-read up to 20 ps of hold and 30 ps of setup kinder than sign-off beyond these
-margins, which the global-route repair then takes up. Covering it as well
-would take about 50 ps of each.
+in place of ``export HOLD_SLACK_MARGIN = 10``. The tree stage still reads up
+to 20 ps of hold and 30 ps of setup kinder than sign-off beyond these margins,
+which the global-route repair then takes up.
 
 The ECO's repair session (``eco/timing_eco.tcl``) reads its constraints
 before the base SPEF, at both corners, and reads hold up to 1.7 ps and setup
 up to 0.4 ps kinder than sign-off near the limits, within its 5 ps margins.
 Moving its ``foreach corner {slow fast} { read_spef ... }`` ahead of
 ``read_sdc constraints/bms_func.sdc``, and reading the SPEF again after the
-constraints, would remove the part due to the reference registers. The
-heading that the ``eco`` recipe writes into eco_report.txt would then read
-``printf '\nfinal database, one mode and corner a session\n'``.
+constraints, would remove the part due to the reference registers. It was
+left as it is, and its result is timed by the revised mode timing.
+
+Margins
+=======
+
+The base was built with these margins from the RTL of commit 4fc499f on 6
+threads (``make final FLOW_CORES=6 HOLD_SLACK_MARGIN=30
+SETUP_SLACK_MARGIN=20``), and its final database was timed by the revised
+final report and by ``eco/mode_timing.tcl`` in both modes, which equal
+sign-off on every endpoint. The margin of 10 ps is the release run of commit
+4fc499f (runs/release-4fc499f.rst, 8 threads). Slack in ps, setup at the slow
+corner and 1.0 GHz, hold at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Hold margin 10 ps
+     - Margins 30 / 20 ps
+   * - hold cells after the tree
+     - 5,529
+     - 8,148 (RSZ-0064: not every endpoint reached 30 ps)
+   * - global route: setup WNS after repair, hold cells added
+     - +0.7, 58
+     - +14.5 (RSZ-0062, ``scan_out[0]``), 193
+   * - final setup WNS, ``clk_l2``
+     - +21.5
+     - +35.5
+   * - final hold WNS, both modes
+     - +5.4
+     - +15.3
+   * - final hold on the SE pins (flow constraints only)
+     - -5.4
+     - +9.7
+   * - cells without taps and fill
+     - 28,874
+     - 31,636
+   * - standard-cell area (um2)
+     - 5,126.7
+     - 5,405.5
+
+The mode timing of the build with margins prints::
+
+   func   fast  setup WNS    206.4  TNS       0.0   hold WNS     15.3  TNS       0.0
+   shift  fast  setup WNS   4454.5  TNS       0.0   hold WNS     15.3  TNS       0.0
+
+(its functional setup line is at the ECO's 961.5 ps, which the script sets
+for that mode). The margins buy 9.9 ps of hold and 14.0 ps of setup at
+sign-off for 2,762 more cells, nearly all of them hold buffers on scan links
+that already met hold (runs/hold-cells.rst). They are taken into the flow
+from commit ab384ec, and that commit's release run rebuilds the base with
+them. The hold buffers are the next job, in the scan stitching rather than
+in the margin.
 
 Not checked
 ===========
 
-- The margins above were not run, since they rebuild the base. Their cost
-  in hold cells and area, and whether 20 ps of setup margin closes, are not
-  known.
-- The revised final report ran on the stored results of both revisions
-  through the flow's ``run`` target, not inside the final report stage.
-  Like the mode timing, it runs its corners as child sessions, and a failing
-  child fails the script, but the ``run`` target pipes through ``tee`` and
-  does not pass that failure on to make.
+- The margins were run at 6 threads from the RTL of commit 4fc499f. The
+  release run of commit ab384ec repeats them at 8 threads, where placement
+  and routing differ, so its figures, not these, are the ones signed off.
 - The global-route stage was timed on 5_1_grt.odb as stored, which differs
   from the final netlist by one RVT-to-LVT swap and the detailed routes.
 - The typical corner, which only sign-off times, and the pulse-width, period,
   slew and capacitance checks were not compared.
-- The shift-mode Liberty view of the hand-off may lose the gated registers
-  in the same way. It was not checked.
 - build/eco/eco_report.txt and runs/eco-lvt.rst keep the earlier figures and
   the description of the -0.3 ps path as a scan link.
-- The comparison reports the differences listed above for the sessions as
-  they were, so it is seen to fail on a bad input.
+
+The revised final report has since run inside the final report stage of the
+release run of commit 4fc499f, where it printed ``clk_l2 21.48`` for setup,
+sign-off's figure. The flow's ``run`` target passes a failing child session on
+to make, because OpenROAD-flow-scripts runs its recipes with ``-o pipefail``.
+The hand-off's timing models are written from the functional constraints
+only, so no shift-mode model can lose the gated registers.
