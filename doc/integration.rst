@@ -15,6 +15,11 @@ Figures that rest on the macro's Liberty view are estimates, because the
 every corner. This covers the power of both revisions and every timing figure
 of a path that starts or ends at a macro pin.
 
+Every figure on this page comes from the release run of release 1.0 (commit
+4fc499f, runs/release-4fc499f.rst): clock latencies from
+``make check-clock-tree``, power and drop from sign-off, and the timing
+models' arcs from ``make handoff-check``.
+
 Views
 =====
 
@@ -136,8 +141,7 @@ give the ``clk_l2`` tree as clock tree paths of 244.4 ps (min) and 284.8 ps
 (max) at the slow corner and 166.3 ps and 200.8 ps at the fast corner, close
 to the mean arrival rather than the latest sink. The specification
 caps insertion at 350 ps and skew at 80 ps in both revisions. The figures come
-from the routed base of release 1.0 and the ECO database made from it
-(runs/release-1.0.rst).
+from ``make check-clock-tree`` on the routed base of release 1.0.
 
 Port timing
 ===========

@@ -700,8 +700,11 @@ levels. The path comes to about 515 ps, which leaves about 455 ps of the
 The record broadcast from ``cmp`` to the macro inputs crosses up to 300 um of
 buffered wire and must meet the macro's 50 ps setup (estimate). At the fast
 corner the macro inputs need the 50 ps hold of the Liberty view plus 8 ps of
-uncertainty and the skew, so about 3,000 hold buffers are expected on the
-address, control and write-data nets in the bank channels. Placed timing at the
+uncertainty and the skew, so about 3,000 hold buffers were expected on the
+address, control and write-data nets in the bank channels. The routed base
+needs none there, because the broadcast wire alone leaves every macro input at
+least 13 ps of hold slack. Its hold buffers serve the scan links and the
+eviction port instead (runs/hold-cells.rst). Placed timing at the
 slow corner, with scan flops, clock gates, OCV and uncertainty in, must be
 within 5% of the period (50 ps) before routing starts.
 

@@ -100,3 +100,23 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 5,127
      - eco-lvt.rst
+   * - release 1.0, ``make signoff`` in a clean clone, both revisions
+     - 4fc499f
+     - GDS of both revisions, SIGNOFF PASS of both with ``--release``, own checks
+     - +21.5 (base), +11.1 (ECO, 961.5 ps)
+     - 0
+     - +5.4
+     - 0
+     - 0 (router and deck)
+     - 5,127
+     - release-4fc499f.rst, hold-cells.rst
+   * - base, repair margins of 30 ps hold and 20 ps setup, 6 threads
+     - 4fc499f with the margins on the command line
+     - GDS, flow timing as sign-off times it (sign-off not run)
+     - +35.5
+     - 0
+     - +15.3
+     - 0
+     - 0 (router; deck not run)
+     - 5,406
+     - timer-compare.rst

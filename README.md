@@ -7,73 +7,97 @@ every line of the 1 MB L2. When an instruction refill hits in the L2, it reads
 the record, checks its parity, expands the branch offsets into full targets and
 offers them to the branch target buffer as one prefill beat. It is a flat
 ASAP7 block with sixteen `fakeram7_2048x39` macros, built with
-OpenROAD-flow-scripts and the project's own Tcl hooks. The base revision
-targets 1.0 GHz at the slow corner; the 1.04 GHz revision is made by a timing
-ECO on the routed base database.
+OpenROAD-flow-scripts and the project's own Tcl hooks. The base revision runs
+at 1.0 GHz at the slow corner, and the 1.04 GHz revision is made from it by a
+timing ECO on the routed database.
 
 ![routed layout](runs/layout.png)
 
-**Both revisions pass sign-off, run by run.** `signoff run signoff/bms.toml`
-gives SIGNOFF PASS (29 checks passed, none open) on the routed base built by
-the flow of commit 2a4c189, run at commit 7880439, and the project's own checks
-pass on it. The 1.04 GHz revision, made by a timing ECO of fourteen RVT-to-LVT
-swaps on a copy of that database (0.05% of the instances touched, SLVT 3.62%),
-gives SIGNOFF PASS with its own configuration (`-D variant=eco`, 29 checks
-passed, configuration of commit a5367b9). The pending list is empty. These
-runs were made in the working checkout; the design counts as signed off once
-one `make signoff` from a clean checkout gives the same, and the last such run
-(commit b879ade) predates the slew repair and the ECO fixes.
+## Release 1.0
 
-**RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6 and 20,861
-cells after synthesis. The core is 437.40 x 265.95 um (1.64:1) and the die
-439.56 x 268.11 um, which puts the macros, the synthesized cells and the taps
-at 50% of the core; the specification derives the outline (Sizes and margins).
+Release 1.0 is commit 4fc499f (tag `v1.0`). `make signoff` in a clean clone of
+that commit, on 8 threads, rebuilt both revisions from the RTL and gave
+
+    SIGNOFF PASS bms-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bms-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with `--release`, and every own check passed and failed on its planted fault
+as it must (runs/release-4fc499f.rst). The pending list is empty. The hand-off
+views of both revisions come from that run (doc/integration.rst).
+
+**RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
+437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
+macros, the synthesized cells and the taps at 50% of the core. The
+specification derives the outline (Sizes and margins).
 
 ## Targets and results
 
-Figures at the slow corner (SS, 0.63 V, 100 C) unless stated. The run records
-are in [runs/](runs/README.rst). "Sign-off" is `signoff run signoff/bms.toml`
-on the routed base built by the flow of the commit named; for 2a4c189 it ran at
-commit 7880439 (out folder build/signoff/base6). The last `make signoff` from a
-clean clone ran at commit b879ade (runs/release-b879ade.rst); the base of
-2a4c189 and the ECO were built in the working checkout with the same commands
-and thread count.
+Every figure but the last row comes from the release run of commit 4fc499f
+(runs/release-4fc499f.rst). "Sign-off" is `signoff run signoff/bms.toml
+--release` on the routed base (out folder build/signoff/base) and, for the
+1.04 GHz revision, the same with `-D variant=eco` (build/signoff/eco). Timing
+is at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for
+hold.
 
-| Target | Limit | Measured | Commit, run |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Evictions per 1,000 cycles (sustained workload) | 1,000 | 1,000 | b621a41, `make bench` |
-| Prefill beats per 1,000 cycles | 1,000 | 1,000 | b621a41, `make bench` |
-| Refill latency without contention | at most 8 cycles | 5 cycles | b621a41, `make bench` |
-| RTL line and branch coverage | 90% | 100%, 100% | b621a41, `make bench` |
-| Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | b621a41, `make bench` |
-| Cells after synthesis | about 50,000 estimated in the Statement of Work; plan corrected to about 21,000, sign-off limit 42,000 | 20,861 at EVICTION_DEPTH 6 (the bound); see below | e907574, sign-off |
-| Cells after routing (without taps and fill) | | 28,874 | 2a4c189, sign-off |
-| Utilization (cells, taps and macros over the core) | 50% | 51.3% | 2a4c189, sign-off |
-| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | 2a4c189, sign-off |
-| Die area | at most 118,000 um2 | 117,850 um2 | 2a4c189, sign-off |
-| Placed WNS at 1.0 GHz | at least -50 ps | -25.7 ps functional | b621a41, runs/place-scan.rst |
-| Setup slack, func, slow corner | 0 | +21.5 ps | 2a4c189, sign-off |
-| Hold slack, every mode and corner | 0 | +5.4 ps (fast corner) | 2a4c189, sign-off |
-| Clock-pin slew at the typical corner | 60 ps | 55.2 ps | 2a4c189, sign-off |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass | 2a4c189, sign-off |
-| Clock insertion delay, clk_l2, slow / fast | 350 ps | 321.3 / 221.2 ps | 2a4c189, `make check-clock-tree`, runs/clock-tree.rst |
-| Clock skew, clk_l2, slow / fast | 80 ps | 30.7 / 30.5 ps | 2a4c189, `make check-clock-tree` |
-| SLVT share of cells | at most 25% | 3.62% (the clock tree) | 2a4c189, `make check-vt-share` |
-| Static IR drop per rail | 2% | 0.68% (4.77 mV), each macro at 3.0 mW | 2a4c189, sign-off |
-| Power of the sustained workload | | 56.7 mW with the macro top-up | 2a4c189, sign-off |
-| DRC, LVS | clean | clean (DRC on 238 of 1,188 windows) | 2a4c189, sign-off |
-| Scan shift through all 16 chains | pass | pass | 2a4c189, `make check-scan-shift` |
-| No unknown control output after reset (four-state) | pass | pass | 2a4c189, `make check-xprop` |
-| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +11.1 ps, +5.4 ps | c86d871 ECO on the 2a4c189 base, sign-off `-D variant=eco` at a5367b9 |
-| 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 14 (0.05%), 3.62% | c86d871, `make eco-signoff`, runs/eco-lvt.rst |
-| 1.04 GHz ECO: static IR drop, power | 2% | 0.71% (4.96 mV), 58.7 mW | c86d871, sign-off `-D variant=eco` at a5367b9 |
+| Evictions per 1,000 cycles (sustained workload) | 1,000 | 1,000 | sign-off, bench |
+| Prefill beats per 1,000 cycles | 1,000 | 1,000 | sign-off, bench |
+| Refill latency without contention | at most 8 cycles | 5 cycles | sign-off, bench |
+| RTL line and branch coverage | 90% | 100% (278 of 278), 100% (104 of 104) | sign-off, coverage |
+| Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | sign-off, mutants |
+| Cells after synthesis | about 50,000 estimated in the Statement of Work; plan corrected to about 21,000, limit 42,000 | 20,861 at `EVICTION_DEPTH` 6, the bound | sign-off, size |
+| Cells after routing (without taps and fill) | | 28,874, of which 5,587 hold buffers | sign-off, placement; runs/hold-cells.rst |
+| Utilization (cells, taps and macros over the core) | 50% at RTL freeze | 51.3% | sign-off, placement |
+| Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | sign-off, placement |
+| Die area | at most 118,000 um2 | 117,850 um2 | sign-off, goals |
+| Setup slack, slow corner | 0 | +21.5 ps (func) | sign-off, slack |
+| Hold slack, every mode and corner | 0 | +5.4 ps (fast corner, func and shift) | sign-off, slack |
+| Port registers against the mean clock arrival | 50 ps | 14.3 ps | sign-off, clocks |
+| Clock-pin slew at the typical corner | 60 ps | 55.2 ps | sign-off, clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass (worst slew 314.8 of 320 ps) | sign-off, electrical |
+| Clock insertion delay, `clk_l2`, slow / fast | 350 ps | 321.3 / 221.2 ps | `make check-clock-tree` |
+| Clock skew, `clk_l2`, slow / fast | 80 ps | 30.7 / 30.5 ps | `make check-clock-tree` |
+| SLVT share of cells | at most 25% | 3.62% (the clock tree) | `make check-vt-share` |
+| Static IR drop per rail | 2% | 0.68% (4.77 mV), each macro at 3.0 mW | sign-off, ir |
+| Power of the sustained workload | | 56.7 mW, of which the macros 48.0 mW (estimate) | sign-off, power |
+| DRC, LVS | clean | clean | sign-off, drc and lvs |
+| Scan shift through all 16 chains | pass | pass | `make check-scan-shift` |
+| No unknown control output after reset (four-state) | pass | pass | `make check-xprop` |
+| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +11.1 ps, +5.4 ps | ECO sign-off, slack |
+| 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 14 (0.05%, fourteen RVT-to-LVT swaps), 3.62%; tree, grid, pins and macros unchanged | `make eco`, ECO sign-off, frozen |
+| 1.04 GHz ECO: static IR drop, power | 2% | 0.71% (4.96 mV), 58.7 mW | ECO sign-off, ir and power |
+| Placed setup slack at 1.0 GHz, functional | within 5% of the period | -25.7 ps | not measured by the release run: commit b621a41, runs/place-scan.rst |
 
-The cell count misses the Statement of Work's estimate of 50,000 with the
-eviction buffer at its largest accepted depth: synthesis gave 19,357 cells at
-depth 4 and 21,083 at depth 6, about 860 cells an entry against the estimate
-of 2,000. The plan is corrected to about 21,000 synthesized cells, and the
-sign-off limit on cells is twice that, 42,000. Nothing was added to reach the
-estimate.
+## Known weaknesses
+
+- **Size.** The Statement of Work estimates about 50,000 cells. The full
+  function gives 20,861 after synthesis with the eviction buffer at its
+  largest accepted depth of 6, about 860 cells an entry against the estimate
+  of 2,000, and 28,874 after routing. The plan is corrected to about 21,000
+  synthesized cells and the locked limit is 42,000. Nothing was added to
+  reach the estimate.
+- **Thin hold margin at the fast corner.** Both revisions pass hold by
+  5.4 ps, on a scan link between clock-gated registers. The flow's estimated
+  stages read hold up to 26 ps kinder than the extracted layout near the
+  limit, and release 1.0 repaired to 10 ps (runs/timer-compare.rst). The
+  flow repairs to 30 ps of hold and 20 ps of setup from commit ab384ec, after
+  the release (see Open items).
+- **SRAM clocks run in every cycle.** The sixteen macro clocks are not gated,
+  so 48.0 of the 56.7 mW of the sustained workload is the macros, most of it
+  the clock power of banks that are neither read nor written in the cycle.
+- **Hold cells.** 5,587 of the 28,874 routed cells are hold buffers, against
+  the plan's estimate of about 3,000 on the SRAM inputs, which need none.
+  4,962 of them sit on scan links between flops on different clock nets,
+  nearly all of which met hold before repair, and 512 on the `ev_line`
+  inputs (runs/hold-cells.rst). Stitching the chains by clock net is the next
+  job.
+- **Timing models.** The Liberty models leave the 5% OCV derate out of their
+  input setup checks and are up to 21.8 ps optimistic there
+  (runs/handoff-views.rst). The integration notes ask the parent to keep
+  25 ps of its input budgets in reserve.
+- **Macro model.** The macro has a typical view only, used at every corner, so
+  every figure on a path through a macro pin, and the power, is an estimate.
 
 The block is flat, so the flat timing across a hierarchy that the Statement of
 Work asks of hierarchical designs does not apply.
@@ -88,7 +112,7 @@ Work asks of hierarchical designs does not apply.
 | flow/ | ORFS configuration and the project's hooks: synthesis, floorplan, pins, power grid, scan, placement repair, clock tree, routing, slew repair on the routed layout, hand-off views |
 | eco/ | the timing ECO to 1.04 GHz on the routed base |
 | signoff/ | sign-off configuration, the specification's locked limits and the pending list |
-| scripts/ | the project's own checks for what sign-off does not measure |
+| scripts/ | the project's own checks for what sign-off does not measure, and the hand-off and analysis scripts |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the table of runs, their records and the layout picture |
 
@@ -104,16 +128,36 @@ installed sign-off command `signoff`, which judges the design. Only
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage, mutants and goals, the flow through global placement with its constraint checks, the early sign-off run and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, to GDS |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC in build/handoff |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages of the base, to GDS |
 | `make eco` | the timing ECO to 1.04 GHz on a copy of the routed base |
-| `make signoff` | every stage from a clean checkout, both revisions, sign-off and the own checks |
+| `make handoff` | the base to GDS, the ECO, then the views of both revisions in build/handoff/base and build/handoff/eco |
+| `make handoff-views` | the views alone, from the databases already built |
+| `make handoff-check` | reads every view back in fresh sessions; `handoff-check-fault` must see a truncated abstract fail |
+| `make pin-table` | writes doc/pin_table.rst from the routed base |
+| `make signoff` | every stage from a clean checkout, both revisions, their views, sign-off with `--release` and the own checks with their planted faults |
+| `make signoff-record` | renews the sign-off record of both revisions in a run of its own (`--record` cannot be combined with `--release`) |
+| `make hold-cells` | counts the hold cells of the routed base by the class of endpoint that they serve |
 | `make checks`, `make check-scan-shift`, `make check-floorplan` | the project's own checks; each has a `-fault` twin that must see it fail |
 
 ## Open items
 
 [signoff/pending](signoff/pending) is empty: both revisions pass sign-off.
-The cell count stays at about 29,000 after routing against the Statement of Work's estimate of 50,000 (see above).
-The last clean-clone `make signoff` ran at commit b879ade, before the slew
-repair and the ECO fixes, and stopped at the ECO; the next one is to confirm
-the figures of 2a4c189 and c86d871 from a clean checkout.
+After the release, commit ab384ec makes the flow repair to 30 ps of hold
+and 20 ps of setup before routing, because the estimated stages read hold up
+to 26 ps and setup up to 19 ps kinder than the extracted layout near the
+limits (runs/timer-compare.rst). A build of the base with these margins,
+timed as sign-off times it, reached +35.5 ps of setup and +15.3 ps of hold
+for 2,762 more cells. That build was not signed off, and no release run has
+been made of a commit with the margins.
+
+Still open:
+
+- The hold cells on scan links (see Known weaknesses). The chains are to be
+  stitched by clock net, and the count of cells that this saves is not yet
+  known (runs/hold-cells.rst).
+- The ECO's repair session reads its parasitics after its constraints and
+  reads hold up to 1.7 ps kinder than sign-off, within its 5 ps margin
+  (runs/timer-compare.rst). Its result is timed as sign-off times it.
+- The timing models' input setup arcs leave out the OCV derate
+  (runs/handoff-views.rst).
+- The placed functional setup slack is not measured by `make signoff`.
