@@ -61,7 +61,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SCAN_ENABLE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# the SRAM inputs need about 50 ps of hold at every corner
+# hold repair target before routing
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -120,3 +120,13 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router; deck not run)
      - 5,406
      - timer-compare.rst
+   * - base and ECO with the margins, clean clone (not a release run)
+     - ab384ec
+     - GDS of both revisions; sign-off of the base fails electrical
+     - +35.5 (sign-off, func)
+     - 0
+     - +15.3
+     - 0
+     - 0 (router and deck)
+     - 5,406
+     - build-ab384ec.rst

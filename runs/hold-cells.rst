@@ -173,7 +173,7 @@ port's hold budget of zero outside the block. The ``rf_`` and ``reg_`` ports
 are the same case with fewer bits.
 
 The base built with the wider margins of runs/timer-compare.rst (30 ps of
-hold, 20 ps of setup, 6 threads), which the flow uses from commit ab384ec,
+hold, 20 ps of setup, 6 threads), which the flow used at commit ab384ec,
 ends with 8,341 hold cells. The same analysis of its routed database puts
 7,017 of them (84.1%) on scan links, 6,891 of which had met hold before
 repair, and 1,105 in 904 series on ``ev_line``. The SRAM inputs again had

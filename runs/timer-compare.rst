@@ -362,9 +362,14 @@ global route, and by the ``scan_en`` delay chain::
    export HOLD_SLACK_MARGIN = 30
    export SETUP_SLACK_MARGIN = 20
 
-in place of ``export HOLD_SLACK_MARGIN = 10``. The tree stage still reads up
-to 20 ps of hold and 30 ps of setup kinder than sign-off beyond these margins,
-which the global-route repair then takes up.
+in place of ``export HOLD_SLACK_MARGIN = 10``. The tree stage would still
+read up to 20 ps of hold and 30 ps of setup kinder than sign-off beyond these
+margins, which the global-route repair then takes up. The margins were built
+and then taken out again (below), so the flow keeps the 10 ps
+of hold margin. Its estimated stages stay kinder than sign-off near the
+limits, and what they leave is seen first by the final report, which now
+times as sign-off does. On release 1.0 that left +5.4 ps of hold and
++21.5 ps of setup.
 
 The ECO's repair session (``eco/timing_eco.tcl``) reads its constraints
 before the base SPEF, at both corners, and reads hold up to 1.7 ps and setup
@@ -420,18 +425,30 @@ The mode timing of the build with margins prints::
 
 (its functional setup line is at the ECO's 961.5 ps, which the script sets
 for that mode). The margins buy 9.9 ps of hold and 14.0 ps of setup at
-sign-off for 2,762 more cells, nearly all of them hold buffers on scan links
-that already met hold (runs/hold-cells.rst). They are taken into the flow
-from commit ab384ec, and that commit's release run rebuilds the base with
-them. The hold buffers are the next job, in the scan stitching rather than
-in the margin.
+sign-off for 2,762 more cells. The same class analysis of this build puts
+7,017 of its 8,341 hold cells on scan links, 6,891 of which met hold before
+repair (runs/hold-cells.rst).
+
+The margins went into the flow at commit ab384ec. Its clean build at 8
+threads (runs/build-ab384ec.rst) reproduced the figures above, and sign-off
+failed it on one slew pin::
+
+   fail slew/func/SS: 1 pins over; worst _22422_/B1 0.3241 ns (at most 0.32)
+
+This is the pin that the routed-layout slew repair mends on release 1.0,
+where ``place6781`` drives the read select of bank 7. With the margins the
+routed wire is longer, the pin reads 358.0 ps before the repair against
+347.9 ps in release 1.0, and one step from RVT to LVT no longer brings it
+under the limit. The margins were taken out again at commit 7460ea2. They
+can return once the slew repair checks its own result and the hold buffers on
+the scan links are gone, which is the next job (runs/hold-cells.rst).
 
 Not checked
 ===========
 
-- The margins were run at 6 threads from the RTL of commit 4fc499f. The
-  release run of commit ab384ec repeats them at 8 threads, where placement
-  and routing differ, so its figures, not these, are the ones signed off.
+- The margins were run at 6 threads from the RTL of commit 4fc499f and
+  again at 8 threads in the clean build of commit ab384ec. Both gave the same
+  hold cells, global-route and final slack and cell count.
 - The global-route stage was timed on 5_1_grt.odb as stored, which differs
   from the final netlist by one RVT-to-LVT swap and the detailed routes.
 - The typical corner, which only sign-off times, and the pulse-width, period,

@@ -80,9 +80,8 @@ hold.
 - **Thin hold margin at the fast corner.** Both revisions pass hold by
   5.4 ps, on a scan link between clock-gated registers. The flow's estimated
   stages read hold up to 26 ps kinder than the extracted layout near the
-  limit, and release 1.0 repaired to 10 ps (runs/timer-compare.rst). The
-  flow repairs to 30 ps of hold and 20 ps of setup from commit ab384ec, after
-  the release (see Open items).
+  limit, and the flow repairs to 10 ps (runs/timer-compare.rst). Wider
+  margins were tried after the release (see Open items).
 - **SRAM clocks run in every cycle.** The sixteen macro clocks are not gated,
   so 48.0 of the 56.7 mW of the sustained workload is the macros, most of it
   the clock power of banks that are neither read nor written in the cycle.
@@ -142,19 +141,22 @@ installed sign-off command `signoff`, which judges the design. Only
 ## Open items
 
 [signoff/pending](signoff/pending) is empty: both revisions pass sign-off.
-After the release, commit ab384ec makes the flow repair to 30 ps of hold
+After the release, commit ab384ec made the flow repair to 30 ps of hold
 and 20 ps of setup before routing, because the estimated stages read hold up
 to 26 ps and setup up to 19 ps kinder than the extracted layout near the
-limits (runs/timer-compare.rst). A build of the base with these margins,
-timed as sign-off times it, reached +35.5 ps of setup and +15.3 ps of hold
-for 2,762 more cells. That build was not signed off, and no release run has
-been made of a commit with the margins.
+limits (runs/timer-compare.rst). Its clean build reached +35.5 ps of setup
+and +15.3 ps of hold for 2,762 more cells, and failed sign-off on one slew
+pin (`_22422_/B1`, 324.1 ps against 320 ps), which the routed-layout slew
+repair no longer brought under the limit (runs/build-ab384ec.rst). Commit
+7460ea2 took the margins out again, so the flow is that of release 1.0.
 
 Still open:
 
 - The hold cells on scan links (see Known weaknesses). The chains are to be
   stitched by clock net, and the count of cells that this saves is not yet
   known (runs/hold-cells.rst).
+- The wider repair margins, once the slew repair on the routed layout checks
+  its own result and steps further than one Vt where one step is short.
 - The ECO's repair session reads its parasitics after its constraints and
   reads hold up to 1.7 ps kinder than sign-off, within its 5 ps margin
   (runs/timer-compare.rst). Its result is timed as sign-off times it.
