@@ -149,8 +149,10 @@ include scripts/checks.mk
 
 .PHONY: ci bench early check-floorplan check-floorplan-fault check-scan-shift signoff pin-table hold-cells picture
 
+# The goals are left to the whole run, because the die-area goal needs the
+# routed layout, which CI does not build.
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early:
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early

@@ -126,7 +126,7 @@ installed sign-off command `signoff`, which judges the design. Only
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage, mutants and goals, the flow through global placement with its constraint checks, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design, bench, coverage and mutants, the flow through global placement with its constraint checks, the early sign-off run and the floorplan check. The goals, throughput included, are judged by the whole run in `make signoff`, since the die-area goal needs the routed layout |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages of the base, to GDS |
 | `make eco` | the timing ECO to 1.04 GHz on a copy of the routed base |
 | `make handoff` | the base to GDS, the ECO, then the views of both revisions in build/handoff/base and build/handoff/eco |
