@@ -131,6 +131,11 @@ Not checked
   signoff-record``. Its figures in report.json of both sign-off runs equal
   the file's to the precision that the file keeps, so the renewal was stopped
   in its base run to leave the cores to the next build.
+- ``make ci`` was not part of this run. Its bench step fails at this commit:
+  ``signoff run ... --only lock,design,bench,coverage,mutants,goals`` stops on
+  the die-area goal with ``this run measured no figure die_area_um2``, since
+  CI builds no layout. That was seen in a CI run of commit 2043432, which has
+  the same bench step, and commit 3f6c9b1 leaves the goals to the whole run.
 - The run used 8 threads like every earlier flow run. Other thread counts
   place and route differently and were not repeated.
 - The typical-only SRAM model stands in at every corner, so every figure on
