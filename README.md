@@ -23,7 +23,11 @@ that commit, on 8 threads, rebuilt both revisions from the RTL and gave
 
 with `--release`, and every own check passed and failed on its planted fault
 as it must (runs/release-4fc499f.rst). The pending list is empty. The hand-off
-views of both revisions come from that run (doc/integration.rst).
+views of both revisions come from that run (doc/integration.rst). The test
+command `make ci` fails at that commit, because its bench run asked for the
+die-area goal, which only a layout can measure. Commit 3f6c9b1 leaves the
+goals to `make signoff` and changes nothing that the release run built.
+`.ci/run` with an empty HOME passes in a clean clone of that commit.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
