@@ -216,6 +216,7 @@ signoff:
 	$(MAKE) -k handoff-views || status=1; \
 	$(MAKE) -k handoff-check handoff-check-fault || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/base || status=1; \
+	$(MAKE) ir-case-base || status=1; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) check-scan-shift || status=1; \
 	$(MAKE) checks-fault check-floorplan-fault check-scan-shift-fault || status=1; \
@@ -260,7 +261,17 @@ signoff-record:
 
 eco-signoff:
 	ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb START_ODB=$(FLOW_RESULTS)/6_final.odb $(CHECK_OPENROAD) scripts/check_vt_share.tcl
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco || status=1; \
+	$(MAKE) ir-case-eco || status=1; \
+	exit $$status
+
+# The specification's IR case: every macro brought to 3 mW on top of the
+# workload, judged by sign-off's power and ir checks alone, since the added
+# macro power would count against the workload's power goal.
+.PHONY: ir-case-base ir-case-eco
+ir-case-base ir-case-eco: ir-case-%:
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* -D load=ir -D suffix=-ir --only power,ir --out $(SIGNOFF_OUT)/$*-ir
 
 # the shift check must fail on a chain with one link broken
 check-scan-shift-fault:

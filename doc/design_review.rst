@@ -6,7 +6,9 @@ The plan was reviewed before design work began, against the Statement of Work
 and the plan alone, by working concrete cases through it and recomputing its
 budgets. Only faults shown by a failing case were kept. Findings 1 to 11 come
 from that review, and cases a to c from a second review of the plan with those
-fixes in. Every fix below is part of the specification and the interface.
+fixes in. Findings 12 to 16 come from a review of the release 1.1 change (bank
+clock gates and scan order by clock net), which worked the change through
+ordinary traffic, resets, shift, the timing ECO and the budgets. Every fix below is part of the specification and the interface.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +146,47 @@ fixes in. Every fix below is part of the specification and the interface.
        ends. The read-data register has no reset and changes only when a read
        is served.
      - test=reset_l2
+   * - 12
+     - Release 1.1 adds eight bank clock gates, rebuilds the tree and drops
+       most scan hold buffers. Made against the release 1.0 base, its 1.04 GHz
+       revision would change the frozen tree and exceed the 3% limit.
+     - moderate
+     - Release 1.1 serves a later stepping. Its ECO starts from the release
+       1.1 base, and release 1.0 with both revisions stays the first
+       stepping's hand-off, buildable from its commit.
+     - ECO sign-off with the release 1.1 base as its frozen start, README
+       naming both releases by commit
+   * - 13
+     - A bank gate drives two macro clock pins of 25 fF, 50 fF before any
+       wire, against the 46.08 fF that ``ICGx1`` may drive at the slow and
+       fast corners. The ECO cannot resize a frozen tree cell.
+     - moderate
+     - The tree step sizes every bank gate up in the base (ICGx4).
+     - sign-off capacitance check of the base, bank gate table of
+       ``scripts/check_clock_tree.tcl`` (cell and load) in the clock-tree
+       record
+   * - 14
+     - The ECO's touched-instance and SLVT limits are shares of a base with
+       about 4,500 fewer instances, so 3% falls from about 870 to about 735
+       instances and the tree's SLVT share rises by about 1.18.
+     - minor
+     - The ECO counts touched and SLVT cells against the release 1.1 base.
+     - ECO sign-off goal ``eco_touched_pct``, SLVT check on the release 1.1
+       databases
+   * - 15
+     - A base at 30.0 mW with about 2.1 mW of macro leakage draws about
+       31.1 mW at 1.04 GHz before the ECO adds anything, over a 31 mW target.
+     - minor
+     - The 1.04 GHz revision's goal is 32 mW, the base's 30 mW.
+     - ``power_mw`` goals of both revisions' sign-off runs
+   * - 16
+     - After L shift cycles, bit j of a chain sits in another flop than in
+       release 1.0, so the release 1.0 chain description miscompares.
+     - minor
+     - The chain order changes, and the hand-off carries the new scan
+       description.
+     - ``make check-scan-shift`` on the release 1.1 netlist, scan description
+       of the hand-off views rebuilt and read back
 
 Two points were noted without a change to the plan. Macro input hold at the
 fast corner needs about 58 ps plus skew (50 ps in the Liberty view and 8 ps of

@@ -352,10 +352,14 @@ Modes and scan
      - both at 10 ns
 
 Every clock gate is a ``bms_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_L``
-with its test enable (``SE``) driven by ``scan_en``, so every flop is clocked in
-shift. Macro clocks are not gated. The flow inserts K = 16 scan chains of at
-most 500 flops each and never mixes the two clock domains on one chain, so no
-lockup latches are needed. The ``clk_reg`` flops (about 140) form one chain and
+with its test enable (``SE``) driven by ``scan_en``, so every flop and every
+macro is clocked in shift. The flow inserts K = 16 scan chains of at most 500
+flops each and never mixes the two clock domains on one chain, so no lockup
+latches are needed. The chains are first stitched by location after placement.
+Once the clock tree exists they are stitched again, each domain's flops ordered
+by the leaf clock net that clocks them and by location within that net, so that
+a link joins two leaf nets only where one net's flops run out or a chain ends.
+Links within one leaf net see almost no skew and need no hold delay. The ``clk_reg`` flops (about 140) form one chain and
 the ``clk_l2`` flops share the other fifteen, which allows at most 7,500 of
 them. Their count is estimated at about 6,200 with ``EVICTION_DEPTH`` = 4 and
 7,200 with 6, most of it in the buffer entries (528 flops each) and the
@@ -388,6 +392,16 @@ Each macro is a ``fakeram7_2048x39`` (2,048 words of 39 bits) behind the
 ``bms_sram`` wrapper. It does one access a cycle, registers its read data inside
 and presents it after the edge that captured the address, and a write replaces
 the word. Together the sixteen macros hold 1,277,952 bits.
+
+The two macros of a bank are clocked through a clock gate of their own
+(``u_bank_gate``), whose enable is the bank's access term, a read or a write
+of the bank, which also drives ``ce_in``. The macro's Liberty view charges its
+clock energy on every edge, whether ``ce_in`` is high or not, so an idle bank
+draws only leakage. The sweep and invalidates write through the same term, and
+``scan_en`` opens every gate in shift. In shift the macros are then clocked
+with whatever the scan data puts on their enables, so their contents are lost.
+A return from ``shift`` to ``func`` requires a reset of both domains, and the
+reset starts the sweep, so this is never seen at the ports.
 
 Registers
 =========
@@ -545,21 +559,29 @@ leaves only the leaves under it to the stock tree builder.
   apart. The register file at the west end of the north band is fed from the
   root by a short branch of its own.
 - Every sink joins the nearest tap on its own side of the macro row. A tap
-  drives up to three buffers: one for the macro clock pins of its channel, one
-  for the clock gates near it, and one for the free registers, under which the
-  builder makes a leaf tree of clusters of at most 30 sinks within 50 um.
-- Every clock gate is an ICGx4 at the centre of its registers. A gate whose
+  drives up to two buffers: one for the clock gates near it and one for the
+  free registers, under which the builder makes a leaf tree of clusters of at
+  most 30 sinks within 50 um.
+- Each bank's clock gate stands in the bank's pin channel between the two
+  macro clock pins, which lie 1.9 um above the bottom of the row, and hangs on
+  the channel's south tap directly. Its gated net is a few microns long and
+  carries the two 25 fF clock pins, more than an ``ICGx1`` may drive
+  (46.08 fF), so the gate is sized up with the others.
+- Every other clock gate is an ICGx4 at the centre of its registers. A gate whose
   registers lie on both sides of the row is cloned, so that no gated net
   crosses the row, and a gate of more than 256 registers is split into two.
 - Once the leaves exist, the latest sink sets the target, and every tap
   buffer and gate whose latest sink comes earlier gets BUFx4f delay buffers
-  of about 18 ps each at its input, as many as fit below the target.
+  of about 18 ps each at its input, as many as fit below the target. The
+  macro clock pins are sinks like the flops, balanced at their bank gate.
 
 The tree uses SLVT cells, which make up about 3% of the cells against the cap
 of 25%, and the nets that drive its buffers and gates are routed on M6 and
 M7, whose resistance is about 40% below that of M4 and M5. The macro clock
-pins hang on the same tree as the registers, so that the macros are clocked
-with the registers that launch and capture their data.
+pins hang on the same tree as the registers, through their bank gate, so that
+the macros are clocked with the registers that launch and capture their data.
+The enable of a bank gate is timed at the gate's clock pin, which the clock
+reaches one gate delay before the macros.
 
 The farthest sinks, the macro clock pins of bank 7 and the east end of the
 south band, lie about 500 um of Manhattan wire from the pin. A repeated stage
@@ -717,16 +739,17 @@ tile's grid above it add. The specified case has one read bank and one write
 bank active with 3 mW in each active macro (Statement of Work: Burbot-BMS,
 Technical Requirements).
 
-The macro's Liberty view already charges 1.345 pJ on each clock edge, about
-2.7 mW at 1.0 GHz with the clock running, and adds 0.13 mW of leakage
-(estimates). The workload power includes this. The sign-off setting
-``macro_mw`` therefore only tops each macro up to 3 mW and never adds 3 mW on
-top. Because the macro clocks are not gated, every macro carries the clock power
-in the workload, so taking all sixteen at 3 mW bounds the specified case. The
-added power is at most about 0.2 mW a macro and falls to zero when the
-workload's own pin activity brings a macro to 3 mW. The value used is stated in
-the run record of the first full sign-off pass. Sixteen macros at 3 mW draw
-48 mW, about 76 mA, or 0.66 W/mm2 over the 437 x 166.6 um row.
+The macro's Liberty view charges 1.345 pJ on each clock edge, about 2.7 mW
+at 1.0 GHz with the clock running, and adds 0.13 mW of leakage (estimates).
+With the bank clocks gated, the sustained workload clocks the two macros of
+one write bank and the two of one read bank in a cycle and leaves the other
+twelve at their leakage. The drop is therefore judged in a sign-off run of its
+own, which adds to every macro what brings an idle one to 3 mW (sign-off
+setting ``macro_mw``). Every macro then draws at least 3 mW, and the four
+active ones more, which bounds the specified case and also the initialization
+sweep, in which all sixteen are written. Sixteen macros at 3 mW draw 48 mW,
+about 76 mA, or 0.66 W/mm2 over the 437 x 166.6 um row. The workload's own
+power, with nothing added, is the power figure of the main sign-off run.
 
 The base keeps 5% of the limit in reserve for the frozen grid at 1.04 GHz, so
 its drop must stay at or under 12.0 mV. The switching current rises by 4% in the

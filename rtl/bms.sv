@@ -237,6 +237,7 @@ module bms #(
   bms_banks u_banks (
     .clk              (clk_l2),
     .reset_l2         (reset_l2),
+    .scan_en          (scan_en),
     .rq_valid         (rq_valid),
     .rq_set           (rq_set),
     .rq_way           (rq_way),

@@ -1,6 +1,7 @@
 module bms_banks (
   input  logic             clk,
   input  logic             reset_l2,
+  input  logic             scan_en,
 
   input  logic             rq_valid,
   input  logic [9:0]       rq_set,
@@ -82,6 +83,7 @@ module bms_banks (
     logic        enable;
     logic        write_enable;
     logic [10:0] addr;
+    logic        bank_clk;
 
     assign read = rq_valid & (read_bank == 3'(bank));
     assign write = sweeping | (cmp_valid & (cmp_bank == 3'(bank)));
@@ -89,8 +91,17 @@ module bms_banks (
     assign write_enable = write & ~read;
     assign addr = read ? read_addr : write_addr;
 
+    // The macro charges its clock energy on every edge, whether ce is high or
+    // not, so the pair is clocked only in cycles that access it.
+    bms_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     bms_sram u_low (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (enable),
       .we    (write_enable),
       .addr  (addr),
@@ -99,7 +110,7 @@ module bms_banks (
     );
 
     bms_sram u_high (
-      .clk   (clk),
+      .clk   (bank_clk),
       .ce    (enable),
       .we    (write_enable),
       .addr  (addr),

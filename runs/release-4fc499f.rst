@@ -8,7 +8,7 @@ base from the RTL to GDS, made the 1.04 GHz ECO on a copy of the routed base,
 wrote and read back the hand-off views of both revisions, judged both with
 ``signoff run ... --release`` and ran every own check with its planted fault.
 It started at 09:42 and ended at 12:50 (3 hours 8 minutes, with a second build of the base running beside it for most of that time), and make exited with 0.
-This commit is release 1.0 (tag ``v1.0``).
+This commit is release 1.0.
 
 .. list-table::
    :header-rows: 1

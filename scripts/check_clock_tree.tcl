@@ -176,6 +176,41 @@ foreach clock $clocks {
     }
 }
 
+# gates that clock the SRAMs, with their load and enable slack
+puts ""
+puts [format "%-30s %-20s %6s %9s %10s %10s" "bank clock gate" cell macros "load fF" "setup ps" "hold ps"]
+set gates {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "lib_pin_name == clk"] {
+    set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    while {[string match BUF* [get_property $gate ref_name]]} {
+        set input [get_pins -of_objects $gate -filter "direction == input"]
+        set gate [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+    if {![string match ICG* [get_property $gate ref_name]]} {
+        stop "[get_full_name $pin] is clocked through [get_full_name $gate], not by a clock gate"
+    }
+    dict incr gates [get_full_name $gate]
+}
+dict for {gate macros} $gates {
+    set output [get_pins $gate/GCLK]
+    sta::redirect_string_begin
+    report_net -digits 2 [get_full_name [get_nets -of_objects $output]]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: \S+-(\S+)} $report -> load]} {
+        stop "no load of $gate: $report"
+    }
+    set slacks {}
+    foreach {corner kind} {slow max fast min} {
+        set paths [find_timing_paths -to [get_pins $gate/ENA] -path_delay $kind -scenes $corner]
+        if {[llength $paths] == 0} {
+            stop "no $kind path to $gate/ENA at the $corner corner"
+        }
+        lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    puts [format "%-30s %-20s %6d %9.1f %10.1f %10.1f" $gate [get_property [get_cells $gate] ref_name] \
+        $macros $load {*}$slacks]
+}
+
 puts ""
 puts [format "limits: insertion at most %.0f ps, skew at most %.0f ps" $insertion_limit $skew_limit]
 foreach note $notes {

@@ -10,3 +10,8 @@ sdc = ["constraints/bms_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bms_shift.sdc"]
+
+# the workload's own power at 1.0 GHz, with every bank clock gated
+[[goal]]
+figure = "power_mw"
+max = 30.0

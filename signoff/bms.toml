@@ -1,10 +1,12 @@
-include = ["signoff/bms.limits.toml", "signoff/bms.$variant.toml", "signoff/bms.power.toml"]
-name = "bms-$variant"
+include = ["signoff/bms.limits.toml", "signoff/bms.$variant.toml", "signoff/bms.power.toml", "signoff/bms.$load.toml"]
+name = "bms-$variant$suffix"
 design = "design.json"
 patience = 4
 
 [vars]
 variant = "base"
+load = "workload"
+suffix = ""
 
 [[macro]]
 name = "fakeram7_2048x39"
@@ -70,10 +72,3 @@ input_pct = [0, 40]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 40]
-
-# The workload gives each macro about 2.83 mW with its clock ungated
-# (45.3 mW over sixteen, run of commit e907574). The specification's case is
-# 3 mW in each active macro, so each is topped up by the difference, which
-# bounds the one-read-bank, one-write-bank case from above.
-[power]
-macro_mw.fakeram7_2048x39 = 0.17

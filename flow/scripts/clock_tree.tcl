@@ -85,7 +85,7 @@ proc balance_point {iterm} {
     }
     set inst [$driver getInst]
     if {[string match ICG* [[$inst getMaster] getName]]
-        || [regexp {^clk_l2_(sram|gate|regs)_tap_} [$inst getName]]} {
+        || [regexp {^clk_l2_(gate|regs)_tap_} [$inst getName]]} {
       return $inst
     }
     set net [[$inst findITerm A] getNet]
@@ -170,6 +170,45 @@ if {[llength $channels] != 8} {
 }
 set middle [expr {($macro_bottom + $macro_top) / 2.0}]
 
+# A bank's clock gate drives only its two SRAM clock pins, so it stands in the
+# bank's pin channel between them.
+proc bank_gate {inst} {
+  set loads 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+set bank_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || ![bank_gate $inst]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr pins
+    }
+  }
+  $inst swapMaster $gate_master
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($sum_x / $pins - $width / 2.0)}] [expr {round($sum_y / $pins)}]
+  $inst setPlacementStatus PLACED
+  incr bank_gates
+}
+utl::info FLW 706 "clk_l2: $bank_gates bank clock gates placed in their pin channels"
+
 # Clock gates sit at the centre of their registers, within their band. A gate
 # whose registers lie on both sides of the SRAM row is cloned, so that no gated
 # net crosses the row, and so is a gate of more than 256 registers, whose
@@ -177,7 +216,8 @@ set middle [expr {($macro_bottom + $macro_top) / 2.0}]
 set clones 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]
-      || [[[$inst findITerm CLK] getNet] getName] ne [$clock_net getName]} {
+      || [[[$inst findITerm CLK] getNet] getName] ne [$clock_net getName]
+      || [bank_gate $inst]} {
     continue
   }
   set sides [dict create]
@@ -291,9 +331,10 @@ foreach iterm $sinks {
   dict lappend tap_sinks $best $iterm
 }
 
-# Each tap has up to three buffers: for the SRAM pins, the clock gates and the
-# free registers. Only the last gets a tree from the builder, and the three
-# are balanced apart afterwards.
+# Each tap has up to two buffers: for the clock gates and the free registers.
+# Only the second gets a tree from the builder. A bank gate hangs on the tap
+# itself, since it stands a few microns from it. Gates and taps are balanced
+# apart afterwards.
 set leaf_nets {}
 set index 0
 foreach tap $taps {
@@ -304,8 +345,8 @@ foreach tap $taps {
   set kinds [dict create]
   foreach iterm [dict get $tap_sinks $tap] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      dict lappend kinds sram $iterm
+    if {[string match ICG* [$master getName]] && [bank_gate [$iterm getInst]]} {
+      $iterm connect $input_net
     } elseif {[string match ICG* [$master getName]]} {
       dict lappend kinds gate $iterm
     } else {
@@ -313,23 +354,19 @@ foreach tap $taps {
     }
   }
   dict for {kind kind_sinks} $kinds {
-    set tap_x $x
-    set tap_y $y
-    if {$kind ne "sram"} {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $kind_sinks {
-        lassign [$iterm getAvgXY] found sink_x sink_y
-        set sum_x [expr {$sum_x + $sink_x / double($dbu)}]
-        set sum_y [expr {$sum_y + $sink_y / double($dbu)}]
-      }
-      set tap_x [expr {$sum_x / [llength $kind_sinks]}]
-      set tap_y [expr {$sum_y / [llength $kind_sinks]}]
-      if {$tap_y < $middle} {
-        set tap_y [expr {min($tap_y, $macro_bottom - 3.0)}]
-      } else {
-        set tap_y [expr {max($tap_y, $macro_top + 3.0)}]
-      }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $kind_sinks {
+      lassign [$iterm getAvgXY] found sink_x sink_y
+      set sum_x [expr {$sum_x + $sink_x / double($dbu)}]
+      set sum_y [expr {$sum_y + $sink_y / double($dbu)}]
+    }
+    set tap_x [expr {$sum_x / [llength $kind_sinks]}]
+    set tap_y [expr {$sum_y / [llength $kind_sinks]}]
+    if {$tap_y < $middle} {
+      set tap_y [expr {min($tap_y, $macro_bottom - 3.0)}]
+    } else {
+      set tap_y [expr {max($tap_y, $macro_top + 3.0)}]
     }
     set net [clock_buffer [expr {$kind eq "gate" ? $trunk_master : $repeater_master}] \
       clk_l2_${kind}_tap_$index $tap_x $tap_y $input_net]

@@ -16,6 +16,13 @@ report_checks -path_delay min -scenes fast -format slack_only
 
 set ::env(CLOCK_TREE_STAGE) post
 source [file join [file dirname [info script]] clock_tree.tcl]
+
+# Chains are stitched again by leaf clock net, before hold repair, since a
+# link between two leaf nets takes their skew as hold. The links to the scan
+# ports come out long and are buffered again.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+repair_design_helper
 source [file join [file dirname [info script]] scan_enable_delay.tcl]
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -15,7 +15,7 @@ timing ECO on the routed database.
 
 ## Release 1.0
 
-Release 1.0 is commit 4fc499f (tag `v1.0`). `make signoff` in a clean clone of
+Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of
 that commit, on 8 threads, rebuilt both revisions from the RTL and gave
 
     SIGNOFF PASS bms-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
