@@ -377,6 +377,10 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     }
   }
   [[lindex $port_drivers $index] findITerm A] connect $net
+
+  # The port's buffer goes next to the new last flop, as the first stitch
+  # placed it, so that the long wire to the port starts from a strong driver.
+  [lindex $port_drivers $index] setLocation {*}[[lindex $new_chain($index) end] getLocation]
 }
 
 # Buffers and delay cells that served only the old links are removed with
