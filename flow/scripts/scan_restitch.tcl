@@ -416,6 +416,103 @@ foreach name $stale {
   }
 }
 
+# The links between the scan ports and the chains' ends can cross the whole
+# core. Each long one gets a repeater every 100 um along an L that crosses the
+# SRAM row in the nearest channel, because slew repair alone buffers it with
+# weak cells that setup repair then could not mend.
+proc restitch_repeat { name driver target channels row_bottom row_top } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  lassign [[$driver getInst] getLocation] x0 y0
+  lassign $target x1 y1
+  set points [list [list $x0 $y0]]
+  if { ($y0 < $row_bottom) != ($y1 < $row_bottom) || ($y0 > $row_top) != ($y1 > $row_top) } {
+    set channel [lindex [lsort -command [list apply { { x a b } {
+      expr { abs($a - $x) < abs($b - $x) ? -1 : 1 } } } $x0] $channels] 0]
+    lappend points [list $channel $y0] [list $channel $y1]
+  } else {
+    lappend points [list $x1 $y0]
+  }
+  lappend points [list $x1 $y1]
+  set length 0
+  for { set index 1 } { $index < [llength $points] } { incr index } {
+    lassign [lindex $points $index-1] xa ya
+    lassign [lindex $points $index] xb yb
+    set length [expr { $length + abs($xb - $xa) + abs($yb - $ya) }]
+  }
+  set count [expr { int(ceil($length / (100.0 * $dbu))) - 1 }]
+  if { $count < 1 } {
+    return 0
+  }
+
+  set net [$driver getNet]
+  $driver disconnect
+  set input [odb::dbNet_create $block ${name}_0]
+  $driver connect $input
+  for { set repeater 1 } { $repeater <= $count } { incr repeater } {
+    set along [expr { $length * $repeater / ($count + 1) }]
+    set index 1
+    while { 1 } {
+      lassign [lindex $points $index-1] xa ya
+      lassign [lindex $points $index] xb yb
+      set leg [expr { abs($xb - $xa) + abs($yb - $ya) }]
+      if { $along <= $leg || $index == [llength $points] - 1 } {
+        break
+      }
+      set along [expr { $along - $leg }]
+      incr index
+    }
+    set fraction [expr { $leg > 0 ? min(1.0, $along / double($leg)) : 0.0 }]
+    set inst [odb::dbInst_create $block $master ${name}_$repeater]
+    $inst setLocation [expr { round($xa + ($xb - $xa) * $fraction) }] \
+      [expr { round($ya + ($yb - $ya) * $fraction) }]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    if { $repeater < $count } {
+      set input [odb::dbNet_create $block ${name}_$repeater]
+      [$inst findITerm Y] connect $input
+    } else {
+      [$inst findITerm Y] connect $net
+    }
+  }
+  return $count
+}
+
+set macro_spans {}
+set row_bottom inf
+set row_top 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_spans [list [$box xMin] [$box xMax]]
+    set row_bottom [expr { min($row_bottom, [$box yMin]) }]
+    set row_top [expr { max($row_top, [$box yMax]) }]
+  }
+}
+set macro_spans [lsort -integer -index 0 $macro_spans]
+set channels {}
+for { set index 1 } { $index < [llength $macro_spans] } { incr index } {
+  set left [lindex $macro_spans $index-1 1]
+  set right [lindex $macro_spans $index 0]
+  if { $right - $left > $dbu } {
+    lappend channels [expr { ($left + $right) / 2 }]
+  }
+}
+
+set repeaters 0
+for { set index 0 } { $index < $chain_count } { incr index } {
+  set head [[lindex $new_chain($index) 0] getLocation]
+  set driver [[$block findInst "scan_in_buffer_$index"] findITerm Y]
+  incr repeaters [restitch_repeat scan_in_repeater_$index $driver $head $channels $row_bottom $row_top]
+
+  set port [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+  set port_point [list [expr { ([$port xMin] + [$port xMax]) / 2 }] [expr { ([$port yMin] + [$port yMax]) / 2 }]]
+  set driver [[lindex $port_drivers $index] findITerm Y]
+  incr repeaters [restitch_repeat scan_out_repeater_$index $driver $port_point $channels $row_bottom $row_top]
+}
+utl::info FLW 549 "Scan restitch: $repeaters repeaters on the links to the scan ports."
+
 # the netlist must now hold exactly the new chains
 set chains {}
 for { set index 0 } { $index < $chain_count } { incr index } {
