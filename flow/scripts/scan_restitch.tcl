@@ -419,8 +419,9 @@ foreach name $stale {
 # The links between the scan ports and the chains' ends can cross the whole
 # core. Each long one gets a repeater every 100 um along an L that crosses the
 # SRAM row in the nearest channel, because slew repair alone buffers it with
-# weak cells that setup repair then could not mend.
-proc restitch_repeat { name driver target channels row_bottom row_top } {
+# weak cells that setup repair then could not mend. The last repeater of a
+# scan_out link stands at the port.
+proc restitch_repeat { name driver target at_target channels row_bottom row_top } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
@@ -451,7 +452,7 @@ proc restitch_repeat { name driver target channels row_bottom row_top } {
   set input [odb::dbNet_create $block ${name}_0]
   $driver connect $input
   for { set repeater 1 } { $repeater <= $count } { incr repeater } {
-    set along [expr { $length * $repeater / ($count + 1) }]
+    set along [expr { $length * $repeater / ($at_target ? $count : $count + 1) }]
     set index 1
     while { 1 } {
       lassign [lindex $points $index-1] xa ya
@@ -504,12 +505,12 @@ set repeaters 0
 for { set index 0 } { $index < $chain_count } { incr index } {
   set head [[lindex $new_chain($index) 0] getLocation]
   set driver [[$block findInst "scan_in_buffer_$index"] findITerm Y]
-  incr repeaters [restitch_repeat scan_in_repeater_$index $driver $head $channels $row_bottom $row_top]
+  incr repeaters [restitch_repeat scan_in_repeater_$index $driver $head 0 $channels $row_bottom $row_top]
 
   set port [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
   set port_point [list [expr { ([$port xMin] + [$port xMax]) / 2 }] [expr { ([$port yMin] + [$port yMax]) / 2 }]]
   set driver [[lindex $port_drivers $index] findITerm Y]
-  incr repeaters [restitch_repeat scan_out_repeater_$index $driver $port_point $channels $row_bottom $row_top]
+  incr repeaters [restitch_repeat scan_out_repeater_$index $driver $port_point 1 $channels $row_bottom $row_top]
 }
 utl::info FLW 549 "Scan restitch: $repeaters repeaters on the links to the scan ports."
 
