@@ -310,17 +310,34 @@ foreach clock $domains {
   }
   set cuts 0
   set taken 0
-  set chain {}
+  set chain_units {}
+  set pieces {}
   foreach unit $sequence {
-    lappend chain {*}[lindex $unit 4]
+    lappend chain_units $unit
     incr taken [llength [lindex $unit 4]]
     if { $cuts < $count - 1 && $taken * $count >= $total * ($cuts + 1) } {
-      set new_chain([lindex $indices $cuts]) $chain
-      set chain {}
+      lappend pieces $chain_units
+      set chain_units {}
       incr cuts
     }
   }
-  set new_chain([lindex $indices $cuts]) $chain
+  lappend pieces $chain_units
+
+  # Each chain ends at whichever of its two ends lies nearer its scan_out
+  # port. The scan_in side has more slack, since its launch is the mean clock
+  # arrival and it has no clock-to-output delay.
+  foreach index $indices units $pieces {
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found port_x port_y
+    lassign [lindex $units 0] head_x head_y
+    lassign [lrange [lindex $units end] 2 3] tail_x tail_y
+    if { abs($head_x - $port_x) + abs($head_y - $port_y) < abs($tail_x - $port_x) + abs($tail_y - $port_y) } {
+      set units [lreverse $units]
+    }
+    set new_chain($index) {}
+    foreach unit $units {
+      lappend new_chain($index) {*}[lindex $unit 4]
+    }
+  }
   if { $cuts != $count - 1 } {
     utl::error FLW 548 "Scan restitch: $total $clock flip-flops fill [expr { $cuts + 1 }]\
       of $count chains."
@@ -417,14 +434,14 @@ foreach name $stale {
 }
 
 # The links between the scan ports and the chains' ends can cross the whole
-# core. Each long one gets a repeater every 100 um along an L that crosses the
+# core. Each long one gets a BUFx12f every 80 um along an L that crosses the
 # SRAM row in the nearest channel, because slew repair alone buffers it with
 # weak cells that setup repair then could not mend. The last repeater of a
 # scan_out link stands at the port.
 proc restitch_repeat { name driver target at_target channels row_bottom row_top } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   lassign [[$driver getInst] getLocation] x0 y0
   lassign $target x1 y1
   set points [list [list $x0 $y0]]
@@ -442,7 +459,7 @@ proc restitch_repeat { name driver target at_target channels row_bottom row_top 
     lassign [lindex $points $index] xb yb
     set length [expr { $length + abs($xb - $xa) + abs($yb - $ya) }]
   }
-  set count [expr { int(ceil($length / (100.0 * $dbu))) - 1 }]
+  set count [expr { int(ceil($length / (80.0 * $dbu))) - 1 }]
   if { $count < 1 } {
     return 0
   }
