@@ -61,7 +61,10 @@ export POST_CTS_TCL = $(FLOW_ROOT)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC_FILE = $(SDC_FILE)
 export SCAN_ENABLE_DELAY_BUFFER = BUFx4_ASAP7_75t_L
-# hold repair target before routing
+# Repair targets before routing. Routed setup came out up to 19 ps worse than
+# the estimates near the limit, and an input path into a clock gate's enable
+# missed by 4.1 ps with no setup margin.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # routing

@@ -437,8 +437,10 @@ foreach name $stale {
 # core. Each long one gets a BUFx12f every 80 um along an L that crosses the
 # SRAM row in the nearest channel, because slew repair alone buffers it with
 # weak cells that setup repair then could not mend. The last repeater of a
-# scan_out link stands at the port.
-proc restitch_repeat { name driver target at_target channels row_bottom row_top } {
+# scan_out link stands at the port. Every scan_in link gets at least one, since
+# a chain that starts beside its port missed hold from scan_in by 2.6 ps once
+# routed, with its hold mended only to the flow's margin on estimated wires.
+proc restitch_repeat { name driver target at_target minimum channels row_bottom row_top } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -459,7 +461,7 @@ proc restitch_repeat { name driver target at_target channels row_bottom row_top 
     lassign [lindex $points $index] xb yb
     set length [expr { $length + abs($xb - $xa) + abs($yb - $ya) }]
   }
-  set count [expr { int(ceil($length / (80.0 * $dbu))) - 1 }]
+  set count [expr { max($minimum, int(ceil($length / (80.0 * $dbu))) - 1) }]
   if { $count < 1 } {
     return 0
   }
@@ -522,12 +524,12 @@ set repeaters 0
 for { set index 0 } { $index < $chain_count } { incr index } {
   set head [[lindex $new_chain($index) 0] getLocation]
   set driver [[$block findInst "scan_in_buffer_$index"] findITerm Y]
-  incr repeaters [restitch_repeat scan_in_repeater_$index $driver $head 0 $channels $row_bottom $row_top]
+  incr repeaters [restitch_repeat scan_in_repeater_$index $driver $head 0 1 $channels $row_bottom $row_top]
 
   set port [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
   set port_point [list [expr { ([$port xMin] + [$port xMax]) / 2 }] [expr { ([$port yMin] + [$port yMax]) / 2 }]]
   set driver [[lindex $port_drivers $index] findITerm Y]
-  incr repeaters [restitch_repeat scan_out_repeater_$index $driver $port_point 1 $channels $row_bottom $row_top]
+  incr repeaters [restitch_repeat scan_out_repeater_$index $driver $port_point 1 0 $channels $row_bottom $row_top]
 }
 utl::info FLW 549 "Scan restitch: $repeaters repeaters on the links to the scan ports."
 
