@@ -1,7 +1,7 @@
 # The specification's IR case, one read bank and one write bank with 3 mW in
-# each active macro, bounded by bringing every macro to 3 mW. An idle macro
-# behind its closed bank gate draws its Liberty leakage of 0.129 mW and a few
-# microwatts on its pins, so 2.87 mW is added to each. The four macros that
-# the workload clocks then draw about 5.7 mW.
+# each active macro, bounded by bringing every macro to at least 3 mW, which
+# also covers the initialization sweep. A macro whose bank is never accessed
+# draws its Liberty leakage of 0.129 mW behind its closed bank gate, so
+# 2.87 mW is added to each macro, on top of what the workload gives it.
 [power]
 macro_mw.fakeram7_2048x39 = 2.87
