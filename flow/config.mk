@@ -71,6 +71,7 @@ export HOLD_SLACK_MARGIN = 10
 export FASTROUTE_TCL = $(FLOW_ROOT)/flow/scripts/route_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/scripts/route_pre.tcl
 export PRE_FILLCELL_TCL = $(FLOW_ROOT)/flow/scripts/slew_repair.tcl
+export ROUTED_SETUP_MARGIN = 3
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/scripts/final_report.tcl

@@ -468,7 +468,7 @@ proc restitch_repeat { name driver target at_target minimum channels row_bottom 
 
   set net [$driver getNet]
   $driver disconnect
-  set input [odb::dbNet_create $block ${name}_0]
+  set input [odb::dbNet_create $block ${name}_net_0]
   $driver connect $input
   for { set repeater 1 } { $repeater <= $count } { incr repeater } {
     set along [expr { $length * $repeater / ($at_target ? $count : $count + 1) }]
@@ -490,7 +490,7 @@ proc restitch_repeat { name driver target at_target minimum channels row_bottom 
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
     if { $repeater < $count } {
-      set input [odb::dbNet_create $block ${name}_$repeater]
+      set input [odb::dbNet_create $block ${name}_net_$repeater]
       [$inst findITerm Y] connect $input
     } else {
       [$inst findITerm Y] connect $net
