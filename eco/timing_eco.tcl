@@ -110,11 +110,14 @@ proc round {label args} {
     global_route -start_incremental
     return [eco_figures $label $base]
 }
-# The first round moves RVT cells on the failing paths to LVT. It runs
-# before the incremental global route starts, which would otherwise take up
-# the nets of every swapped cell and drop their wires. The resizer's own Vt
-# swap would go to SLVT.
-proc lvt_round {margin} {
+# The first rounds move the cells on the failing paths one threshold down,
+# RVT to LVT and then LVT to SLVT, within the SLVT cap. A swap keeps the
+# footprint and the wires, so nothing is routed again; a detailed route
+# after resized cells stopped the ECO of c46d744 with DRT-1231 on a pin that
+# it had not touched. The rounds run before the incremental global route
+# starts, which would otherwise take up the nets of every swapped cell and
+# drop their wires. The resizer's own Vt swap would go to SLVT at once.
+proc vt_round {margin from to} {
     global base
     set block [ord::get_db_block]
     for {set pass 0} {$pass < 20 && [sta::worst_slack -max -corner slow] < $margin} {incr pass} {
@@ -126,10 +129,10 @@ proc lvt_round {margin} {
                     continue
                 }
                 set inst [[sta::sta_to_db_pin $pin] getInst]
-                if {[$inst isDoNotTouch] || ![regexp {^(.+_ASAP7_75t_)R$} [[$inst getMaster] getName] -> stem]} {
+                if {[$inst isDoNotTouch] || ![regexp "^(.+_ASAP7_75t_)$from\$" [[$inst getMaster] getName] -> stem]} {
                     continue
                 }
-                dict set swaps [$inst getName] ${stem}L
+                dict set swaps [$inst getName] $stem$to
             }
         }
         if {[dict size $swaps] == 0} {
@@ -138,12 +141,13 @@ proc lvt_round {margin} {
         dict for {name master} $swaps {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
         }
-        utl::info FLW 709 "LVT round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
+        utl::info FLW 709 "$from to $to round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
     }
-    return [eco_figures lvt_swap $base]
+    return [eco_figures ${from}_to_$to $base]
 }
 set margin $::env(ECO_SETUP_MARGIN)
-lvt_round $margin
+vt_round $margin R L
+vt_round $margin L SL
 global_route -start_incremental
 set changes [round sizeup -setup -setup_margin $margin -sequence sizeup]
 

@@ -196,7 +196,7 @@ dict for {gate macros} $gates {
     sta::redirect_string_begin
     report_net -digits 2 [get_full_name [get_nets -of_objects $output]]
     set report [sta::redirect_string_end]
-    if {![regexp {Total capacitance: \S+-(\S+)} $report -> load]} {
+    if {![regexp {Total capacitance: (?:\S+-)?([0-9.]+)} $report -> load]} {
         stop "no load of $gate: $report"
     }
     set slacks {}
