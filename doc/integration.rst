@@ -190,7 +190,9 @@ In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The sixteen
 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to
 14 hold the ``clk_l2`` flops and chain 15 the ``clk_reg`` flops, and no chain
 mixes clocks, so none needs a lockup latch. ``bms_scan.txt`` gives each
-chain's length and order. Each chain inverts once for every flop it passes,
+chain's length and order. The order differs from release 1.0, because the
+chains of release 1.1 are ordered by leaf clock net, so a pattern set or
+chain description of release 1.0 does not apply to release 1.1. Each chain inverts once for every flop it passes,
 because the ASAP7 scan flops have only an inverted output, and the file gives
 the parity after each flop. A return from shift to functional mode needs a
 reset of both domains.
@@ -226,6 +228,28 @@ apart along it, with three points across a 16 um pad. The specification
 allows 2% of the 0.63 V supply on each rail for the die. The block takes at
 most 0.71% of it, so the parent keeps 1.29% (8.1 mV) for its own grid and the
 bumps above the block's M9 straps, since the two drops add.
+
+Release 1.1
+===========
+
+Release 1.1 is for a later stepping and is not yet signed off (README).
+Seen from the parent it differs from release 1.0 in three ways. Each bank's
+two macros are clocked through a clock gate of their own, so the macros of
+idle banks draw only leakage. The scan chains are ordered by leaf clock net,
+so the chain description and any pattern set must come from release 1.1's
+own views. Its power is judged by two figures from separate sign-off runs:
+
+- the workload's own power, with no macro power added, over the workload's
+  steady state of evictions to banks 0 to 3 and refills to banks 4 to 7. This
+  is the figure for the parent's power budget, with goals of 30 mW for the
+  base and 32 mW for the 1.04 GHz revision;
+- the static IR drop in the specification's case, bounded by adding 2.87 mW
+  to every macro so that none draws less than 3 mW, which also covers the
+  initialization sweep. Its power figure counts the added macro power and is
+  not a power budget.
+
+The outline, pins, power grid, macro placement and port budgets are those of
+release 1.0.
 
 Outline and blockages
 =====================

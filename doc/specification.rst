@@ -730,6 +730,21 @@ eviction port instead (runs/hold-cells.rst). Placed timing at the
 slow corner, with scan flops, clock gates, OCV and uncertainty in, must be
 within 5% of the period (50 ps) before routing starts.
 
+Workload power
+--------------
+
+The sustained workload writes one bank and reads another in every cycle. Its
+own power, with nothing added for the macros, must stay at or under 30 mW in
+the base and 32 mW in the 1.04 GHz revision, whose dynamic power scales with
+its clock. Over that steady state release 1.0 drew 61.0 mW, 45.5 mW of it
+in the sixteen macros, whose clocks ran in every cycle. With the bank clocks
+gated, the twelve macros that a cycle does not access no longer draw
+2.69 pJ each, which saves about 32 mW. The power window of sign-off is the
+steady state, from edge 2711 to edge 3771 of the workload run, which leaves
+out the reset, the initialization sweep, the filling of banks 4 to 7 and
+the mixed traffic at its end. The macro figures are estimates, because they
+rest on the macro's typical view.
+
 Static IR drop
 --------------
 

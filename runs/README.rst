@@ -130,3 +130,63 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 5,406
      - build-ab384ec.rst
+   * - base with bank clock gates and the restitch (build A)
+     - c3bdf51
+     - detailed routing, stopped
+     - -118.7 (flow, global route, ``scan_out[0]``)
+     - not read
+     - +10.0 (flow estimate)
+     - 0
+     - not run
+     - not read
+     - bank-gates.rst
+   * - base from build A's placement (build B)
+     - a1a2f85
+     - GDS; sign-off of slack, power, electrical only
+     - -74.9 (sign-off, ``scan_out[8]``), -4.1 (sign-off, func, internal)
+     - not read
+     - -2.6 (sign-off, ``scan_in[4]``)
+     - 0
+     - not run
+     - 4,673
+     - bank-gates.rst
+   * - clean clone (not a release run)
+     - e9c6621
+     - global route, stopped by the hook before it
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - bank-gates.rst
+   * - base to global route, 4 threads (build C)
+     - bc645c3
+     - global route
+     - -70.6 (flow, ``scan_out[7]``)
+     - -70.6
+     - +10.0 (flow estimate)
+     - 0
+     - not run
+     - not read
+     - bank-gates.rst
+   * - release 1.1 attempt, ``make signoff`` in a clean clone
+     - c46d744
+     - GDS of the base; ECO stopped (DRT-1231); sign-off of the base fails
+     - -3.06 (sign-off, func)
+     - -3.06
+     - +2.77
+     - 0
+     - 0 (router and deck)
+     - 4,682
+     - release-c46d744.rst, hold-cells.rst, clock-tree.rst
+   * - 1.04 GHz ECO with threshold swaps alone, on the c46d744 base
+     - 706ab00
+     - ECO database, its own timing (sign-off not run)
+     - +12.2 (ECO session, 961.5 ps)
+     - 0
+     - +2.8
+     - not run
+     - not run
+     - not read
+     - release-c46d744.rst

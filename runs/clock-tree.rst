@@ -88,3 +88,36 @@ One further change was tried outside the flow on the placement of commit
 49006ed and dropped: splitting every gate's registers into clones of at most
 160 (32 clones instead of 18) made the gate taps slower and raised insertion
 at global route from 336.3 to 343.7 ps.
+
+Bank clock gates
+================
+
+Release 1.1 clocks each bank's two macros through a gate of its own. The
+tree hook places the gate in the bank's pin channel, between the two macro
+clock pins at 1.9 um above the bottom of the row, sizes it to
+``ICGx4_ASAP7_75t_SL`` and hangs it on the channel's south tap directly, in
+place of the tap buffer that drove the macro pins before. The balancing step
+treats it like every other gate. On the routed base of the release 1.1
+attempt (commit c46d744, runs/release-c46d744.rst) ``make check-clock-tree``
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 attempt
+   * - ``clk_l2`` insertion, slow / fast (ps)
+     - 321.3 / 221.2
+     - 313.2 / 215.8
+   * - ``clk_l2`` skew, slow / fast (ps)
+     - 30.7 / 30.5
+     - 33.6 / 33.4
+
+Its table of bank gates stopped on a net load with a single value, which
+commit 706ab00 mends. The gate of bank 0 was read from that database in a
+session of the same kind: ``ICGx4_ASAP7_75t_SL``, 51.29 fF of load (two macro
+clock pins of 25 fF and 1.29 fF of wire, against 46.08 fF that ``ICGx1`` may
+drive), enable setup +198.2 ps at the slow corner and enable hold +197.2 ps
+at the fast corner, without the OCV derate. The table of all eight gates
+comes with the next release run.

@@ -191,3 +191,70 @@ Not checked
 - Shift mode and the functional mode were not analysed apart. The flow's
   constraints leave ``scan_en`` free, so they time both the functional and
   the scan paths at 1.0 ns.
+
+Release 1.1 base
+================
+
+``make hold-cells`` on the routed base of the release 1.1 attempt (commit
+c46d744, runs/release-c46d744.rst), whose chains are stitched again after
+the tree by leaf clock net. The scan links across leaf nets fell from 5,935
+to 536 (6,785 links stay on one net), and the hold buffers from 5,587 to
+1,274. The ``ev_line`` inputs now take the most: the median skew in their
+checks rose from 33.6 to 49.5 ps, since the entry registers are clocked
+later against the mean arrival that their input delay counts from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint class
+     - Hold cells, release 1.0
+     - Hold cells, release 1.1
+     - After the tree / at global route, release 1.1
+     - Slack before repair, worst / median, release 1.1 (ps)
+     - Skew in the check, median, release 1.1 (ps)
+   * - scan link
+     - 4,962
+     - 383
+     - 376 / 7
+     - -11.1 / +4.2
+     - 12.7
+   * - input port ``ev_line``
+     - 512
+     - 769
+     - 509 / 260
+     - -44.3 / -38.8
+     - 49.5
+   * - input port ``reg_``
+     - 70
+     - 70
+     - 70 / 0
+     - -9.6 / -7.8
+     - 13.9
+   * - input port ``rf_``
+     - 17
+     - 28
+     - 28 / 0
+     - -27.2 / -22.7
+     - 33.5
+   * - register to register
+     - 23
+     - 23
+     - 18 / 5
+     - -1.1 / +1.5
+     - 27.0
+   * - input port ``inv_``, ``scan_en``, SRAM write data
+     - 3
+     - 1
+     - 0 / 1
+     - +11.6 (``scan_en``)
+     - 154.5 (``scan_en``)
+   * - total
+     - 5,587
+     - 1,274
+     - 1,001 / 273
+     -
+     -
+
+The SRAM write-data pins needed no hold cell: their worst hold slack with
+the hold cells taken out was +15.6 ps (median +130.3 ps) over 624 pins.
+

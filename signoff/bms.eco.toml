@@ -30,9 +30,9 @@ start = "build/flow/results/asap7/bms/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
 
-# the sustained workload at the revision's clock, its steady state from edge
-# 2711 to edge 3771 as in the base
+# the sustained workload at the revision's clock, over its steady state from
+# edge 2711 to edge 3771 as in the base, at the times that the run reports
 [power]
 workload = "test=workload +period_ns=0.9615"
-from_ns = 2606.6
-to_ns = 3625.8
+from_ns = 2608.0
+to_ns = 3628.0

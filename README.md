@@ -13,30 +13,74 @@ timing ECO on the routed database.
 
 ![routed layout](runs/layout.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of
-that commit, on 8 threads, rebuilt both revisions from the RTL and gave
+| Release | Commit | Serves | State |
+|---|---|---|---|
+| 1.0 | 4fc499f | the first stepping's hand-off | signed off, both revisions (runs/release-4fc499f.rst) |
+| 1.1 | not yet made | a later stepping: bank clock gates, scan chains ordered by leaf clock net | not signed off; latest attempt c46d744 (runs/release-c46d744.rst) |
+
+Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of that
+commit, on 8 threads, rebuilt both revisions from the RTL and gave
 
     SIGNOFF PASS bms-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bms-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with `--release`, and every own check passed and failed on its planted fault
-as it must (runs/release-4fc499f.rst). The pending list is empty. The hand-off
-views of both revisions come from that run (doc/integration.rst). The test
-command `make ci` fails at that commit, because its bench run asked for the
-die-area goal, which only a layout can measure. Commit 3f6c9b1 leaves the
-goals to `make signoff` and changes nothing that the release run built.
-`.ci/run` with an empty HOME passes in a clean clone of that commit.
+as it must (runs/release-4fc499f.rst). The hand-off views of both revisions
+come from that run (doc/integration.rst). Release 1.0 stays the first
+stepping's hand-off and builds from its commit. Its test command `make ci`
+fails at that commit, because its bench run asked for the die-area goal,
+which only a layout can measure; commit 3f6c9b1 leaves the goals to `make
+signoff`.
+
+Release 1.1 changes nothing that is seen at the functional ports. Each
+bank's two macros are clocked through a clock gate of their own, enabled by
+the bank's access term, and the scan chains are stitched again after the
+clock tree, by leaf clock net and location, so the chain order at the scan
+ports differs from release 1.0. The outline, pins, macro placement, power
+grid and port constraints are those of release 1.0, and its 1.04 GHz
+revision is made by the timing ECO on the release 1.1 base. Its first
+release run, at commit c46d744, built the base and failed: a naming clash
+between the scan-port repeaters and their nets stopped every check that
+reads the netlist, the base missed setup by 3.06 ps, and the ECO stopped in
+detailed routing. Commits a702faf and 706ab00 fix the three, which the
+working builds after them show (runs/release-c46d744.rst). A release run of
+the current commit is the next job. `.ci/run` with an empty HOME passes in a
+clean clone of commit c46d744.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
 macros, the synthesized cells and the taps at 50% of the core. The
-specification derives the outline (Sizes and margins).
+specification derives the outline (Sizes and margins). Release 1.1 adds the
+eight bank gates after the freeze, because the power report of release 1.0
+showed the idle banks' clock power.
+
+## Release 1.1 against release 1.0
+
+Release 1.0's figures come from its release run. Release 1.1 has no release
+run that passed, so its figures come from the runs named in the last column
+and are not signed off. The workload power is the workload's own power over
+its steady state (evictions to banks 0 to 3, refills to banks 4 to 7), with
+no macro power added; release 1.0's was measured again over that window on
+the databases of its release run. Power figures are estimates, because the
+macro has a typical view only.
+
+| Figure | Release 1.0, base | Release 1.1, base | Release 1.0, 1.04 GHz | Release 1.1, 1.04 GHz | Release 1.1 source |
+|---|---|---|---|---|---|
+| Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | not measured | build B, a1a2f85 (runs/bank-gates.rst) |
+| Static IR drop, specification's case | 0.68% | not measured | 0.71% | not measured | stopped in c46d744 |
+| Instances after routing (taps and fill left out, as the ECO counts them) | 28,890 | 24,407 | 28,890 | 24,407 | c46d744, ECO report |
+| Hold buffers | 5,587 | 1,274 (383 on scan links) | 5,587 | 1,274 | c46d744, `make hold-cells` |
+| Setup / hold slack (ps) | +21.5 / +5.4 | -3.06 / +2.77 | +11.1 / +5.4 | +12.2 / +2.8 (ECO session) | c46d744; ECO of 706ab00 on it |
+| `clk_l2` insertion / skew, slow (ps) | 321.3 / 30.7 | 313.2 / 33.6 | tree frozen | tree frozen | c46d744, `make check-clock-tree` |
+| SLVT share | 3.62% | 4.65% | 3.62% | 4.66% | ECO report of 706ab00 on c46d744 |
+| ECO instances touched | | | 14 (0.05%) | 26 (0.11%) | ECO of 706ab00 on c46d744 |
 
 ## Targets and results
 
-Every figure but the last row comes from the release run of commit 4fc499f
+This is release 1.0, the signed-off release. Every figure but the last row
+comes from the release run of commit 4fc499f
 (runs/release-4fc499f.rst). "Sign-off" is `signoff run signoff/bms.toml
 --release` on the routed base (out folder build/signoff/base) and, for the
 1.04 GHz revision, the same with `-D variant=eco` (build/signoff/eco). Timing
@@ -81,20 +125,24 @@ hold.
   of 2,000, and 28,874 after routing. The plan is corrected to about 21,000
   synthesized cells and the locked limit is 42,000. Nothing was added to
   reach the estimate.
-- **Thin hold margin at the fast corner.** Both revisions pass hold by
-  5.4 ps, on a scan link between clock-gated registers. The flow's estimated
-  stages read hold up to 26 ps kinder than the extracted layout near the
-  limit, and the flow repairs to 10 ps (runs/timer-compare.rst). Wider
-  margins were tried after the release (see Open items).
-- **SRAM clocks run in every cycle.** The sixteen macro clocks are not gated,
-  so 48.0 of the 56.7 mW of the sustained workload is the macros, most of it
-  the clock power of banks that are neither read nor written in the cycle.
-- **Hold cells.** 5,587 of the 28,874 routed cells are hold buffers, against
-  the plan's estimate of about 3,000 on the SRAM inputs, which need none.
-  4,962 of them sit on scan links between flops on different clock nets,
-  nearly all of which met hold before repair, and 512 on the `ev_line`
-  inputs (runs/hold-cells.rst). Stitching the chains by clock net is the next
-  job.
+- **Thin hold margin at the fast corner.** Both revisions of release 1.0
+  pass hold by 5.4 ps, on a scan link between clock-gated registers, and the
+  release 1.1 attempt by 2.77 ps. The flow's estimated stages read hold up
+  to 26 ps kinder than the extracted layout near the limit, and the flow
+  repairs to 10 ps (runs/timer-compare.rst). A 20 ps margin would buffer the
+  5,066 restitched scan links that sit between 15 and 20 ps again
+  (runs/bank-gates.rst).
+- **SRAM clocks in release 1.0.** Its sixteen macro clocks are not gated, so
+  45.5 of the 61.0 mW of the workload's steady state is the macros, most of
+  it the clock power of banks that are neither read nor written in the
+  cycle. Release 1.1 gates them: 28.1 mW, 13.0 mW in the macros (build B of
+  runs/bank-gates.rst, not signed off).
+- **Hold cells.** Release 1.0 has 5,587 hold buffers among its 28,874 routed
+  cells, 4,962 of them on scan links between flops on different leaf clock
+  nets. The release 1.1 attempt, with the chains restitched by leaf net, has
+  1,274, of which 383 on scan links and 769 on the `ev_line` inputs, whose
+  entry registers are clocked about 50 ps after the mean arrival that their
+  input delay counts from (runs/hold-cells.rst).
 - **Timing models.** The Liberty models leave the 5% OCV derate out of their
   input setup checks and are up to 21.8 ps optimistic there
   (runs/handoff-views.rst). The integration notes ask the parent to keep
@@ -137,30 +185,38 @@ installed sign-off command `signoff`, which judges the design. Only
 | `make handoff-views` | the views alone, from the databases already built |
 | `make handoff-check` | reads every view back in fresh sessions; `handoff-check-fault` must see a truncated abstract fail |
 | `make pin-table` | writes doc/pin_table.rst from the routed base |
-| `make signoff` | every stage from a clean checkout, both revisions, their views, sign-off with `--release` and the own checks with their planted faults |
+| `make signoff` | every stage from a clean checkout, both revisions, their views, sign-off with `--release`, the IR case of each revision and the own checks with their planted faults |
 | `make signoff-record` | renews the sign-off record of both revisions in a run of its own (`--record` cannot be combined with `--release`) |
 | `make hold-cells` | counts the hold cells of the routed base by the class of endpoint that they serve |
+| `make ir-case-base`, `make ir-case-eco` | the specification's IR case: sign-off's power and ir checks alone, with every macro brought to at least 3 mW |
 | `make checks`, `make check-scan-shift`, `make check-floorplan` | the project's own checks; each has a `-fault` twin that must see it fail |
 
 ## Open items
 
-[signoff/pending](signoff/pending) is empty: both revisions pass sign-off.
-After the release, commit ab384ec made the flow repair to 30 ps of hold
-and 20 ps of setup before routing, because the estimated stages read hold up
-to 26 ps and setup up to 19 ps kinder than the extracted layout near the
-limits (runs/timer-compare.rst). Its clean build reached +35.5 ps of setup
-and +15.3 ps of hold for 2,762 more cells, and failed sign-off on one slew
-pin (`_22422_/B1`, 324.1 ps against 320 ps), which the routed-layout slew
-repair no longer brought under the limit (runs/build-ab384ec.rst). Commit
-7460ea2 took the margins out again, so the flow is that of release 1.0.
+[signoff/pending](signoff/pending) is empty: release 1.0 passes sign-off in
+both revisions. Release 1.1 is not signed off, and its items are not yet on
+the pending list, since the first release run's misses have fixes that no
+release run has judged yet:
 
-Still open:
-
-- The hold cells on scan links (see Known weaknesses). The chains are to be
-  stitched by clock net, and the count of cells that this saves is not yet
-  known (runs/hold-cells.rst).
+- Release 1.1 needs a release run of the current commit: a clean-clone `make
+  signoff`, a `make signoff-record` of its databases committed ahead of it,
+  since the record check compares runs/signoff.csv, which holds release
+  1.0's figures, and `.ci/run` at that commit.
+- The release 1.1 attempt's misses: the repeater naming clash (fixed by
+  a702faf), setup of -3.06 ps on `rf_valid` into the prefill queue's ready
+  register (a702faf repairs it by LVT swaps on the routed layout, +10.3 ps on
+  that database), and the ECO's DRT-1231 stop (706ab00 closes the ECO by
+  threshold swaps alone, +12.2 ps at 961.5 ps with 26 cells on that base).
+- The workload power goals (30 mW base, 32 mW at 1.04 GHz) and the IR case
+  (`make ir-case-base`, `make ir-case-eco`) have not yet been judged on a
+  release 1.1 database; build B's base drew 28.1 mW over the steady state.
+- The bank gates' table of cells, loads and enable slacks from `make
+  check-clock-tree` (runs/clock-tree.rst has bank 0 only).
 - The wider repair margins, once the slew repair on the routed layout checks
-  its own result and steps further than one Vt where one step is short.
+  its own result and steps further than one Vt where one step is short. The
+  trial of commit ab384ec (30 ps of hold and 20 ps of setup) failed sign-off
+  on one slew pin (runs/build-ab384ec.rst). The flow now repairs setup to
+  10 ps.
 - The ECO's repair session reads its parasitics after its constraints and
   reads hold up to 1.7 ps kinder than sign-off, within its 5 ps margin
   (runs/timer-compare.rst). Its result is timed as sign-off times it.
