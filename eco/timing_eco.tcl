@@ -18,6 +18,22 @@ set eco_base_count [dict size $base]
 set eco_touched_limit [expr {int($::env(ECO_TOUCHED_PCT) / 100.0 * $eco_base_count)}]
 set eco_rows {}
 
+# Both corners take the base's extracted parasitics, and the nets that the
+# rounds change are estimated. Extraction is not run in this session,
+# because it leaves the wires in a form in which the detailed router then
+# sees some 500,000 violations. The port budgets pick their reference
+# register from the clock arrivals when the constraints are read, so the
+# parasitics come first, as in sign-off, and again after the constraints for
+# the loads that they set. Read the other way round, the session chose
+# another register and read a port path into a clock gate 15 ps kinder than
+# the final database.
+proc read_base_parasitics {} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ECO_BASE_SPEF)
+    }
+}
+read_base_parasitics
+
 # 1.04 GHz revision
 set clk_l2_period 961.5
 set ::clock_tree_built 1
@@ -25,14 +41,7 @@ read_sdc constraints/bms_func.sdc
 read_sdc eco/clk_l2_uncertainty.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
-
-# Both corners take the base's extracted parasitics, and the nets that the
-# rounds change are estimated. Extraction is not run in this session,
-# because it leaves the wires in a form in which the detailed router then
-# sees some 500,000 violations.
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_BASE_SPEF)
-}
+read_base_parasitics
 
 # macros and the clock tree are frozen
 set frozen {}
@@ -110,29 +119,33 @@ proc round {label args} {
     global_route -start_incremental
     return [eco_figures $label $base]
 }
-# The first rounds move the cells on the failing paths one threshold down,
-# RVT to LVT and then LVT to SLVT, within the SLVT cap. A swap keeps the
-# footprint and the wires, so nothing is routed again; a detailed route
-# after resized cells stopped the ECO of c46d744 with DRT-1231 on a pin that
-# it had not touched. The rounds run before the incremental global route
-# starts, which would otherwise take up the nets of every swapped cell and
-# drop their wires. The resizer's own Vt swap would go to SLVT at once.
-proc vt_round {margin from to} {
+# The first round moves every cell on the failing paths one threshold down,
+# RVT to LVT and LVT to SLVT, within the SLVT cap, pass after pass. A swap
+# keeps the footprint and the wires, so nothing is routed again; a detailed
+# route after resized cells stopped the ECO of c46d744 with DRT-1231 on a pin
+# that it had not touched. The round runs before the incremental global
+# route starts, which would otherwise take up the nets of every swapped cell
+# and drop their wires.
+proc vt_round {margin} {
     global base
     set block [ord::get_db_block]
     for {set pass 0} {$pass < 20 && [sta::worst_slack -max -corner slow] < $margin} {incr pass} {
         set swaps {}
-        foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $margin] {
+        foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -slack_max $margin] {
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
                 if {[get_property $pin direction] ne "output"} {
                     continue
                 }
                 set inst [[sta::sta_to_db_pin $pin] getInst]
-                if {[$inst isDoNotTouch] || ![regexp "^(.+_ASAP7_75t_)$from\$" [[$inst getMaster] getName] -> stem]} {
+                if {[$inst isDoNotTouch]} {
                     continue
                 }
-                dict set swaps [$inst getName] $stem$to
+                foreach {flavour lower} {R L L SL} {
+                    if {[regexp "^(.+_ASAP7_75t_)$flavour\$" [[$inst getMaster] getName] -> stem]} {
+                        dict set swaps [$inst getName] $stem$lower
+                    }
+                }
             }
         }
         if {[dict size $swaps] == 0} {
@@ -141,13 +154,12 @@ proc vt_round {margin from to} {
         dict for {name master} $swaps {
             [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
         }
-        utl::info FLW 709 "$from to $to round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
+        utl::info FLW 709 "threshold round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
     }
-    return [eco_figures ${from}_to_$to $base]
+    return [eco_figures threshold $base]
 }
 set margin $::env(ECO_SETUP_MARGIN)
-vt_round $margin R L
-vt_round $margin L SL
+vt_round $margin
 global_route -start_incremental
 set changes [round sizeup -setup -setup_margin $margin -sequence sizeup]
 

@@ -190,3 +190,23 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - not run
      - not read
      - release-c46d744.rst
+   * - release 1.1 base after the fixes, from the attempt's placement (build D)
+     - a702faf
+     - GDS, SIGNOFF PASS of the base (``--record``), own checks, IR case
+     - +10.3 (sign-off, func)
+     - 0
+     - +2.8
+     - 0
+     - 0 (router and deck)
+     - 4,682
+     - build-a702faf.rst
+   * - 1.04 GHz ECO on build D, three times
+     - 706ab00 and its successors
+     - ECO stopped in detailed routing (DRT-1231)
+     - -2.2 (ECO session, 961.5 ps, before sizing)
+     - not read
+     - +2.8
+     - not run
+     - not run
+     - not read
+     - build-a702faf.rst

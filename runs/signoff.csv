@@ -2,19 +2,19 @@ name,figure,value
 bms-base,bench_evictions_per_kcycle,1000
 bms-base,bench_refill_latency_cycles,5
 bms-base,bench_refills_per_kcycle,1000
-bms-base,cell_area_um2,5126.71
+bms-base,cell_area_um2,4681.93
 bms-base,core_area_um2,116327
 bms-base,die_area_um2,117850
 bms-base,excepted_endpoints,2668
 bms-base,exceptions,8
-bms-base,hold_slack_ns,0.005388
+bms-base,hold_slack_ns,0.002772
 bms-base,max_delays_ns,11
 bms-base,period_ns,1
-bms-base,power_mw,56.6836
-bms-base,setup_slack_ns,0.021476
-bms-base,synth_cells,20861
-bms-base,timed_endpoints,31846
-bms-base,wire_length_um,307170
+bms-base,power_mw,28.1208
+bms-base,setup_slack_ns,0.010255
+bms-base,synth_cells,20784
+bms-base,timed_endpoints,31862
+bms-base,wire_length_um,310592
 bms-eco,bench_evictions_per_kcycle,1000
 bms-eco,bench_refill_latency_cycles,5
 bms-eco,bench_refills_per_kcycle,1000

@@ -44,10 +44,12 @@ revision is made by the timing ECO on the release 1.1 base. Its first
 release run, at commit c46d744, built the base and failed: a naming clash
 between the scan-port repeaters and their nets stopped every check that
 reads the netlist, the base missed setup by 3.06 ps, and the ECO stopped in
-detailed routing. Commits a702faf and 706ab00 fix the three, which the
-working builds after them show (runs/release-c46d744.rst). A release run of
-the current commit is the next job. `.ci/run` with an empty HOME passes in a
-clean clone of commit c46d744.
+detailed routing (runs/release-c46d744.rst). With the fixes of a702faf, a
+working build of the base gives `SIGNOFF PASS bms-base` and passes the IR
+case and every own check (runs/build-a702faf.rst). The 1.04 GHz revision is
+still open: the ECO's threshold swaps leave -2.2 ps, and the sizing that
+mends it stops the detailed route with DRT-1231 (signoff/pending). `.ci/run`
+with an empty HOME passes in clean clones of commits c46d744 and da2661f.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
@@ -59,8 +61,8 @@ showed the idle banks' clock power.
 ## Release 1.1 against release 1.0
 
 Release 1.0's figures come from its release run. Release 1.1 has no release
-run that passed, so its figures come from the runs named in the last column
-and are not signed off. The workload power is the workload's own power over
+run that passed, so its figures come from the runs named in the last column,
+mostly build D, whose base passes sign-off in the working checkout. The workload power is the workload's own power over
 its steady state (evictions to banks 0 to 3, refills to banks 4 to 7), with
 no macro power added; release 1.0's was measured again over that window on
 the databases of its release run. Power figures are estimates, because the
@@ -68,14 +70,14 @@ macro has a typical view only.
 
 | Figure | Release 1.0, base | Release 1.1, base | Release 1.0, 1.04 GHz | Release 1.1, 1.04 GHz | Release 1.1 source |
 |---|---|---|---|---|---|
-| Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | not measured | build B, a1a2f85 (runs/bank-gates.rst) |
-| Static IR drop, specification's case | 0.68% | not measured | 0.71% | not measured | stopped in c46d744 |
-| Instances after routing (taps and fill left out, as the ECO counts them) | 28,890 | 24,407 | 28,890 | 24,407 | c46d744, ECO report |
-| Hold buffers | 5,587 | 1,274 (383 on scan links) | 5,587 | 1,274 | c46d744, `make hold-cells` |
-| Setup / hold slack (ps) | +21.5 / +5.4 | -3.06 / +2.77 | +11.1 / +5.4 | +12.2 / +2.8 (ECO session) | c46d744; ECO of 706ab00 on it |
-| `clk_l2` insertion / skew, slow (ps) | 321.3 / 30.7 | 313.2 / 33.6 | tree frozen | tree frozen | c46d744, `make check-clock-tree` |
-| SLVT share | 3.62% | 4.65% | 3.62% | 4.66% | ECO report of 706ab00 on c46d744 |
-| ECO instances touched | | | 14 (0.05%) | 26 (0.11%) | ECO of 706ab00 on c46d744 |
+| Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | not measured | build D (runs/build-a702faf.rst) |
+| Static IR drop, specification's case | 0.68% | 0.69% | 0.71% | not measured | build D, `make ir-case-base` |
+| Instances after routing (taps and fill left out, as the ECO counts them) | 28,890 | 24,407 | 28,890 | not made | build D, ECO report |
+| Hold buffers | 5,587 | 1,274 (383 on scan links) | 5,587 | not made | c46d744, `make hold-cells` |
+| Setup / hold slack (ps) | +21.5 / +5.4 | +10.3 / +2.8 | +11.1 / +5.4 | -2.2 before sizing (ECO session) | build D, sign-off; its ECO |
+| `clk_l2` insertion / skew, slow (ps) | 321.3 / 30.7 | 313.2 / 33.6 | tree frozen | tree frozen | build D, `make check-clock-tree` |
+| SLVT share | 3.62% | 4.65% | 3.62% | not made | build D, ECO report |
+| ECO instances touched | | | 14 (0.05%) | not made | |
 
 ## Targets and results
 
@@ -193,33 +195,28 @@ installed sign-off command `signoff`, which judges the design. Only
 
 ## Open items
 
-[signoff/pending](signoff/pending) is empty: release 1.0 passes sign-off in
-both revisions. Release 1.1 is not signed off, and its items are not yet on
-the pending list, since the first release run's misses have fixes that no
-release run has judged yet:
+[signoff/pending](signoff/pending) holds the 1.04 GHz revision of release
+1.1. Release 1.0 passes sign-off in both revisions. Open for release 1.1:
 
-- Release 1.1 needs a release run of the current commit: a clean-clone `make
-  signoff`, a `make signoff-record` of its databases committed ahead of it,
-  since the record check compares runs/signoff.csv, which holds release
-  1.0's figures, and `.ci/run` at that commit.
-- The release 1.1 attempt's misses: the repeater naming clash (fixed by
-  a702faf), setup of -3.06 ps on `rf_valid` into the prefill queue's ready
-  register (a702faf repairs it by LVT swaps on the routed layout, +10.3 ps on
-  that database), and the ECO's DRT-1231 stop (706ab00 closes the ECO by
-  threshold swaps alone, +12.2 ps at 961.5 ps with 26 cells on that base).
-- The workload power goals (30 mW base, 32 mW at 1.04 GHz) and the IR case
-  (`make ir-case-base`, `make ir-case-eco`) have not yet been judged on a
-  release 1.1 database; build B's base drew 28.1 mW over the steady state.
-- The bank gates' table of cells, loads and enable slacks from `make
-  check-clock-tree` (runs/clock-tree.rst has bank 0 only).
+- The 1.04 GHz revision: after threshold swaps the ECO leaves -2.2 ps on
+  `rf_valid` into the prefill queue's ready register, and the sizing round
+  that mends it stops the detailed route with DRT-1231 on a scan-enable pin
+  that it did not touch (runs/build-a702faf.rst). The base keeps only
+  +10.3 ps at 1.0 GHz, against +21.5 ps in release 1.0, so the revision
+  needs more than threshold swaps on that path. The ECO's repair session
+  now reads its parasitics before its constraints, as sign-off does; read
+  the other way round it chose another reference register for the port
+  budgets and saw a path 15 ps kinder than the final database.
+- The release run itself: a clean-clone `make signoff` of the fixed commit
+  with `SIGNOFF PASS` for both revisions, runs/signoff.csv renewed ahead of
+  it (its base row now comes from build D), and `.ci/run` at that commit.
+- The 1.04 GHz workload power (goal 32 mW) and its IR case have not been
+  judged on a release 1.1 database.
 - The wider repair margins, once the slew repair on the routed layout checks
   its own result and steps further than one Vt where one step is short. The
   trial of commit ab384ec (30 ps of hold and 20 ps of setup) failed sign-off
   on one slew pin (runs/build-ab384ec.rst). The flow now repairs setup to
   10 ps.
-- The ECO's repair session reads its parasitics after its constraints and
-  reads hold up to 1.7 ps kinder than sign-off, within its 5 ps margin
-  (runs/timer-compare.rst). Its result is timed as sign-off times it.
 - The timing models' input setup arcs leave out the OCV derate
   (runs/handoff-views.rst).
 - The placed functional setup slack is not measured by `make signoff`.
