@@ -60,6 +60,14 @@ to LVT::
      - 215.8 / 33.4
      - ``make check-clock-tree``
 
+Release 1.0's power over the same window was measured with ``signoff run
+signoff/bms.toml --only power`` and the window of commit c46d744 on the
+databases of its release run (runs/release-4fc499f.rst): 61.0 mW in the
+base, 45.5 mW of it in the macros, and 63.3 mW in the 1.04 GHz revision,
+47.2 mW in the macros, the latter with a window 1.4 ns earlier than the one
+now committed. Its own release run had judged the whole workload run, with
+0.17 mW added to each macro (56.7 mW).
+
 ``make checks check-scan-shift`` passed: clock tree, SLVT share, four-state
 run and the shift of all 16 chains on the restitched netlist. The bank gate
 table of the clock-tree check:

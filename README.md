@@ -62,10 +62,11 @@ showed the idle banks' clock power.
 
 Release 1.0's figures come from its release run. Release 1.1 has no release
 run that passed, so its figures come from the runs named in the last column,
-mostly build D, whose base passes sign-off in the working checkout. The workload power is the workload's own power over
-its steady state (evictions to banks 0 to 3, refills to banks 4 to 7), with
-no macro power added; release 1.0's was measured again over that window on
-the databases of its release run. Power figures are estimates, because the
+mostly build D, whose base passes sign-off in the working checkout. The
+workload power is the workload's own power over its steady state (evictions
+to banks 0 to 3, refills to banks 4 to 7), with no macro power added;
+release 1.0's was measured again over that window on the databases of its
+release run (runs/build-a702faf.rst). Power figures are estimates, because the
 macro has a typical view only.
 
 | Figure | Release 1.0, base | Release 1.1, base | Release 1.0, 1.04 GHz | Release 1.1, 1.04 GHz | Release 1.1 source |
