@@ -49,7 +49,7 @@ working build of the base gives `SIGNOFF PASS bms-base` and passes the IR
 case and every own check (runs/build-a702faf.rst). The 1.04 GHz revision is
 still open: the ECO's threshold swaps leave -2.2 ps, and the sizing that
 mends it stops the detailed route with DRT-1231 (signoff/pending). `.ci/run`
-with an empty HOME passes in clean clones of commits c46d744 and da2661f.
+with an empty HOME passes in clean clones of commits c46d744, da2661f and 9de2f3c.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
