@@ -235,16 +235,22 @@ ECO_TIMING = ECO_ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_O
 
 .PHONY: eco eco-signoff signoff-record
 
+# The ECO routes again only the nets that it changed and their neighbours'.
+# Should the detailed router still stop, the ECO runs once more and routes
+# every signal net outside the clock tree again on its guides.
+ECO_RUN = ECO_BASE_ODB=$(CURDIR)/$(ECO_OUT)/work/base.odb ECO_BASE_SPEF=$(CURDIR)/$(ECO_OUT)/work/base.spef \
+	ECO_WORK=$(CURDIR)/$(ECO_OUT)/work \
+	ECO_REPORT=$(CURDIR)/$(ECO_OUT)/eco_report.txt \
+	ECO_TOUCHED_PCT=3 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl
+
 eco: $(FLOW_RESULTS)/6_final.odb
 	rm -rf $(ECO_OUT) $(ECO_RESULTS)
 	mkdir -p $(ECO_OUT)/work $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_OUT)/work/base.odb
 	cp $(FLOW_RESULTS)/6_final.spef $(ECO_OUT)/work/base.spef
-	ECO_BASE_ODB=$(CURDIR)/$(ECO_OUT)/work/base.odb ECO_BASE_SPEF=$(CURDIR)/$(ECO_OUT)/work/base.spef \
-		ECO_WORK=$(CURDIR)/$(ECO_OUT)/work \
-		ECO_REPORT=$(CURDIR)/$(ECO_OUT)/eco_report.txt \
-		ECO_TOUCHED_PCT=3 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
-		$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl RUN_LOG_NAME_STEM=6_0_timing_eco
+	$(ECO_RUN) ECO_REROUTE=changed RUN_LOG_NAME_STEM=6_0_timing_eco || \
+		$(ECO_RUN) ECO_REROUTE=all RUN_LOG_NAME_STEM=6_0_timing_eco_reroute
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(addprefix $(ECO_RESULTS)/6_final.,odb gds v spef def) $(ECO_OUT)/
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_OUT)/6_final.sdc

@@ -94,11 +94,16 @@ proc eco_figures {label base} {
     return $changes
 }
 
-proc eco_write_report {file_name} {
+proc eco_write_report {file_name nets_routed} {
     global eco_rows eco_base_count eco_touched_limit clk_l2_period
     set out [open $file_name w]
     puts $out "clk_l2 period: $clk_l2_period ps"
     puts $out "instances in the base (taps and fill left out): $eco_base_count, limit $eco_touched_limit touched"
+    if {$::env(ECO_REROUTE) eq "all"} {
+        puts $out "nets routed again: $nets_routed, every signal net outside the clock tree"
+    } else {
+        puts $out "nets routed again: $nets_routed, those of added, resized and moved cells"
+    }
     puts $out ""
     set format "%-14s %9s %11s %9s %10s %6s %8s %6s %8s %8s %8s %6s"
     puts $out [format $format step "setup WNS" "setup TNS" "hold WNS" "hold TNS" added resized moved removed touched "share %" "SLVT %"]

@@ -119,31 +119,39 @@ proc round {label args} {
     global_route -start_incremental
     return [eco_figures $label $base]
 }
-# The first round moves every cell on the failing paths one threshold down,
-# RVT to LVT and LVT to SLVT, within the SLVT cap, pass after pass. A swap
-# keeps the footprint and the wires, so nothing is routed again; a detailed
-# route after resized cells stopped the ECO of c46d744 with DRT-1231 on a pin
-# that it had not touched. The round runs before the incremental global
-# route starts, which would otherwise take up the nets of every swapped cell
-# and drop their wires.
-proc vt_round {margin} {
+# The first round moves every cell on the failing paths, the capturing
+# register too, one threshold down, RVT to LVT and LVT to SLVT, within the
+# SLVT cap, pass after pass. A swap keeps the footprint and the wires, so
+# nothing is routed again and the base's parasitics still hold. The round
+# runs before the incremental global route starts, which would otherwise
+# take up the nets of every swapped cell and drop their wires.
+proc vt_round {margin hold_margin} {
     global base
     set block [ord::get_db_block]
+    set kept {}
     for {set pass 0} {$pass < 20 && [sta::worst_slack -max -corner slow] < $margin} {incr pass} {
+        set hold_floor [expr {min($hold_margin, [sta::worst_slack -min -corner fast])}]
         set swaps {}
         foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -slack_max $margin] {
+            set pins [list [get_property $path endpoint]]
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {[get_property $pin direction] ne "output"} {
+                if {[get_property $pin direction] eq "output"} {
+                    lappend pins $pin
+                }
+            }
+            foreach pin $pins {
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin eq "NULL"} {
                     continue
                 }
-                set inst [[sta::sta_to_db_pin $pin] getInst]
-                if {[$inst isDoNotTouch]} {
+                set inst [$db_pin getInst]
+                if {[$inst isDoNotTouch] || [dict exists $kept [$inst getName]]} {
                     continue
                 }
                 foreach {flavour lower} {R L L SL} {
                     if {[regexp "^(.+_ASAP7_75t_)$flavour\$" [[$inst getMaster] getName] -> stem]} {
-                        dict set swaps [$inst getName] $stem$lower
+                        dict set swaps [$inst getName] [list [[$inst getMaster] getName] $stem$lower]
                     }
                 }
             }
@@ -151,17 +159,50 @@ proc vt_round {margin} {
         if {[dict size $swaps] == 0} {
             break
         }
-        dict for {name master} $swaps {
-            [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+        dict for {name masters} $swaps {
+            [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex $masters 1]]
         }
-        utl::info FLW 709 "threshold round pass $pass: [dict size $swaps] cells, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps"
+
+        # A faster register or gate can break hold behind it. Swaps on hold
+        # paths that fall under the floor go back and stay out of later passes.
+        set undone 0
+        while {[sta::worst_slack -min -corner fast] < $hold_floor} {
+            set back {}
+            foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 -slack_max $hold_floor] {
+                foreach point [get_property $path points] {
+                    set db_pin [sta::sta_to_db_pin [get_property $point pin]]
+                    if {$db_pin eq "NULL"} {
+                        continue
+                    }
+                    set name [[$db_pin getInst] getName]
+                    if {[dict exists $swaps $name] && ![dict exists $kept $name]} {
+                        dict set back $name 1
+                    }
+                }
+            }
+            if {[dict size $back] == 0} {
+                break
+            }
+            foreach name [dict keys $back] {
+                [$block findInst $name] swapMaster [[ord::get_db] findMaster [lindex [dict get $swaps $name] 0]]
+                dict set kept $name 1
+                incr undone
+            }
+        }
+        utl::info FLW 709 "threshold round pass $pass: [dict size $swaps] cells, $undone undone for hold, setup WNS [format %.1f [sta::worst_slack -max -corner slow]] ps, hold WNS [format %.1f [sta::worst_slack -min -corner fast]] ps"
     }
     return [eco_figures threshold $base]
 }
 set margin $::env(ECO_SETUP_MARGIN)
-vt_round $margin
+set changes [vt_round $margin $::env(ECO_HOLD_MARGIN)]
 global_route -start_incremental
-set changes [round sizeup -setup -setup_margin $margin -sequence sizeup]
+
+# Sizing runs only on a setup miss that the swaps leave. Its detailed route
+# on the release 1.1 base stops with DRT-1231 on flop pins that the ECO did
+# not touch, and then every signal net has to be routed again.
+if {[sta::worst_slack -max -corner slow] < 0} {
+    set changes [round sizeup -setup -setup_margin $margin -sequence sizeup]
+}
 
 # Hold buffers take what the setup rounds left of the limit. The round
 # runs only on a miss, since hold buffering on a routed database can stop
@@ -217,6 +258,18 @@ foreach name [concat [dict get $changes added] [dict get $changes resized] [dict
         dict set rewired [$net getName] 1
     }
 }
+
+# The fallback after a stop in detailed routing: every signal net outside
+# the frozen clock tree is routed again on its guides.
+if {$::env(ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net isDoNotTouch] || [$net getWire] eq "NULL"} {
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
 global_route -end_incremental -congestion_report_file $work/congestion.rpt
 
 # nets that the incremental global route took up have lost their wires too
@@ -266,7 +319,7 @@ global_connect
 eco_figures routed $base
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $work/setup_slow.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} > $work/hold_fast.rpt
-eco_write_report $::env(ECO_REPORT)
+eco_write_report $::env(ECO_REPORT) [dict size $rewired]
 
 foreach object $frozen {
     $object setDoNotTouch 0

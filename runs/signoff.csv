@@ -18,17 +18,17 @@ bms-base,wire_length_um,310592
 bms-eco,bench_evictions_per_kcycle,1000
 bms-eco,bench_refill_latency_cycles,5
 bms-eco,bench_refills_per_kcycle,1000
-bms-eco,cell_area_um2,5126.71
+bms-eco,cell_area_um2,4681.93
 bms-eco,core_area_um2,116327
 bms-eco,die_area_um2,117850
-bms-eco,eco_touched_pct,0.0484865
+bms-eco,eco_touched_pct,0.180394
 bms-eco,excepted_endpoints,2668
 bms-eco,exceptions,8
-bms-eco,hold_slack_ns,0.005388
+bms-eco,hold_slack_ns,0.002772
 bms-eco,max_delays_ns,10.9615
 bms-eco,period_ns,0.9615
-bms-eco,power_mw,58.6574
-bms-eco,setup_slack_ns,0.011084
-bms-eco,synth_cells,20861
-bms-eco,timed_endpoints,31846
-bms-eco,wire_length_um,307170
+bms-eco,power_mw,29.1187
+bms-eco,setup_slack_ns,0.001011
+bms-eco,synth_cells,20784
+bms-eco,timed_endpoints,31862
+bms-eco,wire_length_um,310592
