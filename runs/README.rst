@@ -210,3 +210,14 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - not run
      - not read
      - build-a702faf.rst
+   * - 1.04 GHz ECO on build D, capturing registers swapped too
+     - 322e826
+     - GDS of the revision, sign-off with ``--record``: every check passes but
+       the two pending rows that it makes stale
+     - +1.0 (sign-off, func, 961.5 ps)
+     - 0
+     - +2.8
+     - not routed again
+     - 0 (deck)
+     - 4,682
+     - eco-1.1.rst

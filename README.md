@@ -18,7 +18,7 @@ timing ECO on the routed database.
 | Release | Commit | Serves | State |
 |---|---|---|---|
 | 1.0 | 4fc499f | the first stepping's hand-off | signed off, both revisions (runs/release-4fc499f.rst) |
-| 1.1 | not yet made | a later stepping: bank clock gates, scan chains ordered by leaf clock net | not signed off; latest attempt c46d744 (runs/release-c46d744.rst) |
+| 1.1 | not yet made | a later stepping: bank clock gates, scan chains ordered by leaf clock net | not signed off; both revisions pass sign-off in working builds (runs/build-a702faf.rst, runs/eco-1.1.rst); the release run of 322e826 is under way |
 
 Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of that
 commit, on 8 threads, rebuilt both revisions from the RTL and gave
@@ -46,9 +46,9 @@ between the scan-port repeaters and their nets stopped every check that
 reads the netlist, the base missed setup by 3.06 ps, and the ECO stopped in
 detailed routing (runs/release-c46d744.rst). With the fixes of a702faf, a
 working build of the base gives `SIGNOFF PASS bms-base` and passes the IR
-case and every own check (runs/build-a702faf.rst). The 1.04 GHz revision is
-still open: the ECO's threshold swaps leave -2.2 ps, and the sizing that
-mends it stops the detailed route with DRT-1231 (signoff/pending). `.ci/run`
+case and every own check (runs/build-a702faf.rst). The 1.04 GHz revision
+closes on that base by 44 threshold swaps, with nothing routed again, and
+passes sign-off at +1.0 ps of setup slack (runs/eco-1.1.rst). `.ci/run`
 with an empty HOME passes in clean clones of commits c46d744, da2661f and 9de2f3c.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
@@ -62,7 +62,7 @@ showed the idle banks' clock power.
 
 Release 1.0's figures come from its release run. Release 1.1 has no release
 run that passed, so its figures come from the runs named in the last column,
-mostly build D, whose base passes sign-off in the working checkout. The
+mostly build D and its ECO, which pass sign-off in the working checkout. The
 workload power is the workload's own power over its steady state (evictions
 to banks 0 to 3, refills to banks 4 to 7), with no macro power added;
 release 1.0's was measured again over that window on the databases of its
@@ -71,14 +71,14 @@ macro has a typical view only.
 
 | Figure | Release 1.0, base | Release 1.1, base | Release 1.0, 1.04 GHz | Release 1.1, 1.04 GHz | Release 1.1 source |
 |---|---|---|---|---|---|
-| Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | not measured | build D (runs/build-a702faf.rst) |
-| Static IR drop, specification's case | 0.68% | 0.69% | 0.71% | not measured | build D, `make ir-case-base` |
-| Instances after routing (taps and fill left out, as the ECO counts them) | 28,890 | 24,407 | 28,890 | not made | build D, ECO report |
-| Hold buffers | 5,587 | 1,274 (383 on scan links) | 5,587 | not made | c46d744, `make hold-cells` |
-| Setup / hold slack (ps) | +21.5 / +5.4 | +10.3 / +2.8 | +11.1 / +5.4 | -2.2 before sizing (ECO session) | build D, sign-off; its ECO |
+| Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | 29.1, macros 13.4 | build D and its ECO (runs/build-a702faf.rst, runs/eco-1.1.rst) |
+| Static IR drop, specification's case | 0.68% | 0.69% | 0.71% | 0.71% | build D and its ECO, `make ir-case-base`, `make ir-case-eco` |
+| Instances after routing (taps and fill left out, as the ECO counts them) | 28,890 | 24,407 | 28,890 | 24,407 | build D, ECO report |
+| Hold buffers | 5,587 | 1,274 (383 on scan links) | 5,587 | 1,274 | c46d744, `make hold-cells`; the ECO adds none |
+| Setup / hold slack (ps) | +21.5 / +5.4 | +10.3 / +2.8 | +11.1 / +5.4 | +1.0 / +2.8 | build D and its ECO, sign-off |
 | `clk_l2` insertion / skew, slow (ps) | 321.3 / 30.7 | 313.2 / 33.6 | tree frozen | tree frozen | build D, `make check-clock-tree` |
-| SLVT share | 3.62% | 4.65% | 3.62% | not made | build D, ECO report |
-| ECO instances touched | | | 14 (0.05%) | not made | |
+| SLVT share | 3.62% | 4.65% | 3.62% | 4.74% | build D, ECO report |
+| ECO instances touched | | | 14 (0.05%) | 44 (0.18%) | ECO of build D |
 
 ## Targets and results
 
@@ -196,23 +196,16 @@ installed sign-off command `signoff`, which judges the design. Only
 
 ## Open items
 
-[signoff/pending](signoff/pending) holds the 1.04 GHz revision of release
-1.1. Release 1.0 passes sign-off in both revisions. Open for release 1.1:
+[signoff/pending](signoff/pending) is empty. Release 1.0 passes sign-off in
+both revisions. Open for release 1.1:
 
-- The 1.04 GHz revision: after threshold swaps the ECO leaves -2.2 ps on
-  `rf_valid` into the prefill queue's ready register, and the sizing round
-  that mends it stops the detailed route with DRT-1231 on a scan-enable pin
-  that it did not touch (runs/build-a702faf.rst). The base keeps only
-  +10.3 ps at 1.0 GHz, against +21.5 ps in release 1.0, so the revision
-  needs more than threshold swaps on that path. The ECO's repair session
-  now reads its parasitics before its constraints, as sign-off does; read
-  the other way round it chose another reference register for the port
-  budgets and saw a path 15 ps kinder than the final database.
-- The release run itself: a clean-clone `make signoff` of the fixed commit
-  with `SIGNOFF PASS` for both revisions, runs/signoff.csv renewed ahead of
-  it (its base row now comes from build D), and `.ci/run` at that commit.
-- The 1.04 GHz workload power (goal 32 mW) and its IR case have not been
-  judged on a release 1.1 database.
+- The release run itself: a clean-clone `make signoff` of commit 322e826,
+  whose runs/signoff.csv holds the record runs of build D and its ECO, is
+  under way, and `.ci/run` at that commit.
+- The 1.04 GHz revision closes with 1.0 ps of setup slack, under the 5 ps
+  that the ECO aims for. Sizing would add more, but its detailed route on
+  the release 1.1 base stops with DRT-1231, and the only route found past it
+  routes every signal net again (runs/eco-1.1.rst).
 - The wider repair margins, once the slew repair on the routed layout checks
   its own result and steps further than one Vt where one step is short. The
   trial of commit ab384ec (30 ps of hold and 20 ps of setup) failed sign-off
