@@ -197,6 +197,20 @@ hold-cells:
 	done
 	python3 scripts/hold_cell_table.py $(HOLD_CELLS)/6_final.tsv $(HOLD_CELLS)/4_cts.tsv > $(HOLD_CELLS)/table.rst
 
+# Functional setup on the legal placement, ideal clocks, at the slow corner:
+# within 5% of the period before the tree is built. The fault run asks for
+# an 800 ps clock, which the placement cannot meet.
+PLACED_ODB ?= $(FLOW_RESULTS)/3_place.odb
+PLACED_TIMING = $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/scripts/check_placed_timing.tcl PLACED_ODB=$(PLACED_ODB)
+.PHONY: check-placed-timing check-placed-timing-fault
+check-placed-timing:
+	$(PLACED_TIMING) PLACED_PERIOD=1000 RUN_LOG_NAME_STEM=check_placed_timing
+
+check-placed-timing-fault:
+	if $(PLACED_TIMING) PLACED_PERIOD=800 RUN_LOG_NAME_STEM=check_placed_timing_fault; then \
+		echo "check_placed_timing passed an 800 ps clock"; exit 1; fi
+	grep -q '^FAIL setup slack' $(FLOW_WORK)/logs/asap7/bms/base/check_placed_timing_fault.log
+
 # the README's picture, from the latest database given
 PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 picture:
@@ -218,8 +232,8 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/base || status=1; \
 	$(MAKE) ir-case-base || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) check-scan-shift || status=1; \
-	$(MAKE) checks-fault check-floorplan-fault check-scan-shift-fault || status=1; \
+	$(MAKE) check-scan-shift check-placed-timing || status=1; \
+	$(MAKE) checks-fault check-floorplan-fault check-scan-shift-fault check-placed-timing-fault || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -192,7 +192,7 @@ installed sign-off command `signoff`, which judges the design. Only
 | `make signoff-record` | renews the sign-off record of both revisions in a run of its own (`--record` cannot be combined with `--release`) |
 | `make hold-cells` | counts the hold cells of the routed base by the class of endpoint that they serve |
 | `make ir-case-base`, `make ir-case-eco` | the specification's IR case: sign-off's power and ir checks alone, with every macro brought to at least 3 mW |
-| `make checks`, `make check-scan-shift`, `make check-floorplan` | the project's own checks; each has a `-fault` twin that must see it fail |
+| `make checks`, `make check-scan-shift`, `make check-floorplan`, `make check-placed-timing` | the project's own checks; each has a `-fault` twin that must see it fail |
 
 ## Open items
 
@@ -213,4 +213,7 @@ both revisions. Open for release 1.1:
   10 ps.
 - The timing models' input setup arcs leave out the OCV derate
   (runs/handoff-views.rst).
-- The placed functional setup slack is not measured by `make signoff`.
+- The placed functional setup slack is measured by `make check-placed-timing`
+  from commit 5a1c0de on. The release run of 322e826 predates it, so its
+  figure comes from that check run afterwards on that run's placement
+  (+24.7 ps at 1.0 GHz, ideal clocks, scan links set aside).
