@@ -214,6 +214,6 @@ both revisions. Open for release 1.1:
 - The timing models' input setup arcs leave out the OCV derate
   (runs/handoff-views.rst).
 - The placed functional setup slack is measured by `make check-placed-timing`
-  from commit 5a1c0de on. The release run of 322e826 predates it, so its
+  from commit f616fd5 on. The release run of 322e826 predates it, so its
   figure comes from that check run afterwards on that run's placement
   (+24.7 ps at 1.0 GHz, ideal clocks, scan links set aside).
