@@ -154,8 +154,8 @@ ordinary traffic, resets, shift, the timing ECO and the budgets. Every fix below
      - Release 1.1 serves a later stepping. Its ECO starts from the release
        1.1 base, and release 1.0 with both revisions stays the first
        stepping's hand-off, buildable from its commit.
-     - ECO sign-off with the release 1.1 base as its frozen start, README
-       naming both releases by commit
+     - ECO sign-off with the release 1.1 base as its frozen start
+       (runs/release-322e826.rst), README naming both releases by commit
    * - 13
      - A bank gate drives two macro clock pins of 25 fF, 50 fF before any
        wire, against the 46.08 fF that ``ICGx1`` may drive at the slow and

@@ -15,10 +15,10 @@ Figures that rest on the macro's Liberty view are estimates, because the
 every corner. This covers the power of both revisions and every timing figure
 of a path that starts or ends at a macro pin.
 
-Every figure on this page comes from the release run of release 1.0 (commit
-4fc499f, runs/release-4fc499f.rst): clock latencies from
-``make check-clock-tree``, power and drop from sign-off, and the timing
-models' arcs from ``make handoff-check``.
+Every figure on this page outside the section on release 1.1 comes from the
+release run of release 1.0 (commit 4fc499f, runs/release-4fc499f.rst):
+clock latencies from ``make check-clock-tree``, power and drop from
+sign-off, and the timing models' arcs from ``make handoff-check``.
 
 Views
 =====
@@ -232,12 +232,13 @@ bumps above the block's M9 straps, since the two drops add.
 Release 1.1
 ===========
 
-Release 1.1 is for a later stepping and is not yet signed off (README).
-Seen from the parent it differs from release 1.0 in three ways. Each bank's
-two macros are clocked through a clock gate of their own, so the macros of
-idle banks draw only leakage. The scan chains are ordered by leaf clock net,
-so the chain description and any pattern set must come from release 1.1's
-own views. Its power is judged by two figures from separate sign-off runs:
+Release 1.1 (commit 322e826) is for a later stepping. Its figures below come
+from its release run (runs/release-322e826.rst). Seen from the parent it
+differs from release 1.0 in three ways. Each bank's two macros are clocked
+through a clock gate of their own, so the macros of idle banks draw only
+leakage. The scan chains are ordered by leaf clock net, so the chain
+description and any pattern set must come from release 1.1's own views. Its
+power is judged by two figures from separate sign-off runs:
 
 - the workload's own power, with no macro power added, over the workload's
   steady state of evictions to banks 0 to 3 and refills to banks 4 to 7. This
@@ -247,6 +248,75 @@ own views. Its power is judged by two figures from separate sign-off runs:
   to every macro so that none draws less than 3 mW, which also covers the
   initialization sweep. Its power figure counts the added macro power and is
   not a power budget.
+
+.. list-table:: Release 1.1 power and static IR drop (sign-off, typical corner)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Base, 1.0 GHz
+     - ECO, 1.04 GHz
+   * - workload power, steady state
+     - 28.1 mW
+     - 29.1 mW
+   * - of which the macros
+     - 13.0 mW
+     - 13.4 mW
+   * - static IR drop, specification's case
+     - 0.69% (4.81 mV)
+     - 0.71% (4.98 mV)
+
+The block takes at most 0.71% of the 2% that the specification allows each
+rail, so the parent keeps the rest for its own grid and the bumps above the
+block.
+
+.. list-table:: Release 1.1 insertion delay from the clock pin (``make check-clock-tree``, extracted parasitics)
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Latest (ps)
+     - Earliest (ps)
+     - Mean (ps)
+     - Skew (ps)
+   * - ``clk_l2``
+     - slow
+     - 7,213
+     - 313.2
+     - 279.6
+     - 297.8
+     - 33.6
+   * - ``clk_l2``
+     - fast
+     - 7,213
+     - 215.8
+     - 182.4
+     - 201.0
+     - 33.4
+   * - ``clk_reg``
+     - slow
+     - 140
+     - 141.4
+     - 126.5
+     - 139.4
+     - 14.9
+   * - ``clk_reg``
+     - fast
+     - 140
+     - 87.4
+     - 80.7
+     - 85.9
+     - 6.7
+
+The earliest ``clk_l2`` sinks are now macro clock pins behind their bank
+gates. The port delays count from the mean ``clk_l2`` arrival at the
+block's registers, 276.6 ps at the slow corner in sign-off (285.0 ps in
+release 1.0). The timing models' ``ev_valid`` setup arc grew from 133.9 to
+195.7 ps at the slow corner, because its worst path ends at a clock gate's
+enable, and it leaves out the OCV derate by 23.3 ps, within the 25 ps
+reserve asked for above.
 
 The outline, pins, power grid, macro placement and port budgets are those of
 release 1.0.

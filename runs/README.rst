@@ -221,3 +221,14 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (deck)
      - 4,682
      - eco-1.1.rst
+   * - release 1.1, ``make signoff`` in a clean clone, both revisions
+     - 322e826
+     - GDS of both revisions, SIGNOFF PASS of both with ``--release``, IR
+       cases, own checks
+     - +10.3 (base), +1.0 (ECO, 961.5 ps)
+     - 0
+     - +2.8
+     - 0
+     - 0 (router and deck)
+     - 4,682
+     - release-322e826.rst, hold-cells.rst, clock-tree.rst

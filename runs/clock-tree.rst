@@ -115,9 +115,61 @@ gave:
      - 33.6 / 33.4
 
 Its table of bank gates stopped on a net load with a single value, which
-commit 706ab00 mends. The gate of bank 0 was read from that database in a
-session of the same kind: ``ICGx4_ASAP7_75t_SL``, 51.29 fF of load (two macro
-clock pins of 25 fF and 1.29 fF of wire, against 46.08 fF that ``ICGx1`` may
-drive), enable setup +198.2 ps at the slow corner and enable hold +197.2 ps
-at the fast corner, without the OCV derate. The table of all eight gates
-comes with the next release run.
+commit 706ab00 mends. The release run of commit 322e826
+(runs/release-322e826.rst) rebuilt the same base and gave the same
+insertion and skew, and the table of all eight gates (``make
+check-clock-tree``, extracted parasitics, without the OCV derate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank gate
+     - Cell
+     - Load (fF)
+     - Enable setup, slow (ps)
+     - Enable hold, fast (ps)
+   * - bank 0
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.3
+     - +198.2
+     - +197.2
+   * - bank 1
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.2
+     - +100.8
+     - +177.6
+   * - bank 2
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.4
+     - +165.2
+     - +194.5
+   * - bank 3
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.4
+     - +102.7
+     - +154.8
+   * - bank 4
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.4
+     - +231.8
+     - +213.0
+   * - bank 5
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.2
+     - +216.4
+     - +207.8
+   * - bank 6
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.4
+     - +166.1
+     - +247.3
+   * - bank 7
+     - ``ICGx4_ASAP7_75t_SL``
+     - 51.3
+     - +134.9
+     - +242.3
+
+Each gate drives two macro clock pins of 25 fF and about 1.3 fF of wire,
+more than the 46.08 fF that ``ICGx1`` may drive. The earliest ``clk_l2``
+sink at the slow corner is a macro clock pin behind its gate (279.6 ps,
+bank 6), the latest a register of the register file (313.2 ps).

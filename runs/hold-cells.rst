@@ -197,7 +197,9 @@ Release 1.1 base
 
 ``make hold-cells`` on the routed base of the release 1.1 attempt (commit
 c46d744, runs/release-c46d744.rst), whose chains are stitched again after
-the tree by leaf clock net. The scan links across leaf nets fell from 5,935
+the tree by leaf clock net. The same analysis of the base of release 1.1
+(release run of commit 322e826, runs/release-322e826.rst) gives the same
+table, cell for cell. The scan links across leaf nets fell from 5,935
 to 536 (6,785 links stay on one net), and the hold buffers from 5,587 to
 1,274. The ``ev_line`` inputs now take the most: the median skew in their
 checks rose from 33.6 to 49.5 ps, since the entry registers are clocked
