@@ -307,11 +307,15 @@ eco-signoff:
 	exit $$status
 
 # The specification's IR case: every macro brought to 3 mW on top of the
-# workload, judged by sign-off's power and ir checks alone, since the added
-# macro power would count against the workload's power goal.
+# workload at the slow corner, judged by sign-off's power and ir checks and
+# the goal on the block's share of the drop. The added macro power would count
+# against the workload's power goal, so that goal is left to the main run, and
+# the checks that give the other goals' figures run here too.
+IR_CASE_CHECKS_base = bench,placement,power,ir,goals
+IR_CASE_CHECKS_eco = bench,placement,frozen,power,ir,goals
 .PHONY: ir-case-base ir-case-eco
 ir-case-base ir-case-eco: ir-case-%:
-	signoff run $(SIGNOFF_CONFIG) -D variant=$* -D load=ir -D suffix=-ir --only power,ir --out $(SIGNOFF_OUT)/$*-ir
+	signoff run $(SIGNOFF_CONFIG) -D variant=$* -D load=ir -D suffix=-ir --only $(IR_CASE_CHECKS_$*) --out $(SIGNOFF_OUT)/$*-ir
 
 # the shift check must fail on a chain with one link broken
 check-scan-shift-fault:

@@ -25,5 +25,5 @@ set_output_delay {*}$register_scan_outside -min 0 [get_ports {scan_out[15]}]
 # scan_en changes only at the shift rate. It is timed from clk_reg, which
 # runs at 10 ns in every mode, so that the flow, which sees it free, carries
 # it to both domains without a false 1 ns crossing into clk_reg.
-set_input_delay {*}$register_scan_outside -max $l2_scan_budget [get_ports scan_en]
+set_input_delay {*}$register_scan_outside -max $register_scan_budget [get_ports scan_en]
 set_input_delay {*}$register_scan_outside -min 0 [get_ports scan_en]

@@ -94,8 +94,10 @@ ordinary traffic, resets, shift, the timing ECO and the budgets. Every fix below
        falls without a transfer when the head clears.
      - minor
      - The reset takes effect at the third edge and discards the transfers
-       before it. The interface states this as the one exception to the valid
-       rule.
+       before it. The synchronized reset masks the readies, so they are low
+       from the second edge and nothing transfers at the third. The interface
+       states ``pf_valid`` falling at the third edge as the one exception to
+       the valid rule.
      - test=reset_l2
    * - 9
      - The macro's Liberty view charges 1.345 pJ per clock edge, about 2.7 mW at

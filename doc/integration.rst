@@ -206,7 +206,11 @@ outside delay of zero.
 Scan chains
 ===========
 
-In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. The sixteen
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Sign-off holds
+``scan_en`` constant in both modes, 0 in ``func`` and 1 in ``shift``, so its
+transitions are timed by the flow alone. The flow times it from ``clk_reg``
+with 4.0 ns outside the block, as for the other scan ports, which leaves
+6.0 ns inside to the flops of either clock. The sixteen
 chains run from ``scan_in[k]`` to ``scan_out[k]`` on the east edge. Chains 0 to
 14 hold the ``clk_l2`` flops and chain 15 the ``clk_reg`` flops, and no chain
 mixes clocks, so none needs a lockup latch. ``bms_scan.txt`` gives each
@@ -234,8 +238,8 @@ Power
      - 48.0 mW
      - 49.7 mW
    * - static IR drop, worst rail
-     - 0.68% (4.77 mV)
-     - 0.71% (4.96 mV)
+     - 4.77 mV (0.76% of 0.63 V)
+     - 4.96 mV (0.79% of 0.63 V)
 
 The workload writes one bank and reads another in every cycle. The sixteen
 macro clocks are not gated, so every macro draws about 2.8 mW from its clock
@@ -245,9 +249,11 @@ analysis. The macro figures are estimates.
 The drop is measured from feed points on M9 that stand for the core tile's
 bump grid: each rail's bumps are 43.2 um apart across the block and 40 um
 apart along it, with three points across a 16 um pad. The specification
-allows 2% of the 0.63 V supply on each rail for the die. The block takes at
-most 0.71% of it, so the parent keeps 1.29% (8.1 mV) for its own grid and the
-bumps above the block's M9 straps, since the two drops add.
+shares each rail's 2% of 0.63 V (12.6 mV) between the block and the parent,
+since the two drops add. The block takes 6.3 mV, so the parent keeps 6.3 mV
+for its own grid and the bumps above the block's M9 straps. The drops of
+releases 1.0 to 1.2 were taken with the power of the typical corner and are
+given here as shares of 0.63 V.
 
 Release 1.1
 ===========
@@ -283,12 +289,8 @@ power is judged by two figures from separate sign-off runs:
      - 13.0 mW
      - 13.4 mW
    * - static IR drop, specification's case
-     - 0.69% (4.81 mV)
-     - 0.71% (4.98 mV)
-
-The block takes at most 0.71% of the 2% that the specification allows each
-rail, so the parent keeps the rest for its own grid and the bumps above the
-block.
+     - 4.81 mV (0.76% of 0.63 V)
+     - 4.98 mV (0.79% of 0.63 V)
 
 .. list-table:: Release 1.1 insertion delay from the clock pin (``make check-clock-tree``, extracted parasitics)
    :header-rows: 1
@@ -366,8 +368,8 @@ come from the release run of commit 0064e2b (runs/release-0064e2b.rst).
      - 13.0 mW
      - 13.4 mW
    * - static IR drop, specification's case
-     - 0.66% (4.59 mV)
-     - 0.68% (4.75 mV)
+     - 4.59 mV (0.73% of 0.63 V)
+     - 4.75 mV (0.75% of 0.63 V)
 
 .. list-table:: Release 1.2 insertion delay from the clock pin (``make check-clock-tree``, extracted parasitics)
    :header-rows: 1

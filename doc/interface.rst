@@ -4,16 +4,20 @@ Interface
 
 The block meets the L2 controller on its south edge, the front end on its north
 edge and a register requester on its west edge. Every output except
-``scan_out`` is driven straight from a register, and no input reaches an output
-without passing a register.
+``scan_out`` is driven from registers, and no input reaches an output without
+passing a register. ``ev_ready``, ``inv_ready`` and ``rf_ready`` are each a
+ready register masked by the output of the ``clk_l2`` reset synchronizer, and
+every other output is driven straight from a register.
 
 A transfer on a valid and ready pair happens at a rising ``clk_l2`` edge at which
 both are high. The block samples a payload only at its transfer and places no
-condition on valid or payload in other cycles. Its readies are registered and
-never depend on a valid in the same cycle. Once ``pf_valid`` is high it stays
-high until the beat transfers, and ``pf_entry``, ``pf_overflow`` and ``pf_epoch``
-do not change meanwhile. ``pf_stale`` may rise while a beat waits. The one
-exception to these rules is the edge at which a ``clk_l2`` reset takes effect.
+condition on valid or payload in other cycles. Its readies never depend on a
+valid in the same cycle, and they are low in the cycle before the edge at which
+a ``clk_l2`` reset takes effect, so no transfer happens at that edge. Once
+``pf_valid`` is high it stays high until the beat transfers, and ``pf_entry``,
+``pf_overflow`` and ``pf_epoch`` do not change meanwhile. ``pf_stale`` may rise
+while a beat waits. The one exception to these rules is ``pf_valid``, which
+falls without a transfer at the edge at which a ``clk_l2`` reset takes effect.
 
 Edges are counted in rising edges of ``clk_l2`` unless a ``clk_reg`` edge is
 named.
@@ -460,7 +464,7 @@ At the clearing edge the credit count is reloaded as 8 less the head's valid
 bit after that edge, less 1 for the request accepted at edge n, less 1 if a
 request transfers at the clearing edge. At least five credits remain, so an
 epoch change never lowers ``rf_ready``. ``BEATS_SQUASHED`` grows by the
-number of valid beats cleared (0 to 10). After a ``clk_l2`` reset, and with no
+number of valid beats cleared (0 to 6). After a ``clk_l2`` reset, and with no
 counter written since, ``REFILLS`` equals ``BEATS`` plus ``BEATS_SQUASHED`` plus
 the beats still in flight.
 
@@ -488,20 +492,24 @@ Back-pressure
      - Ready is low when
      - Bound
    * - ``ev_*``, ``inv_*``
-     - in reset or in the sweep, or fewer than two buffer entries are free
-       after the edge's push and pop
+     - from the second edge after ``rst_l2_n`` falls until the sweep ends, or
+       fewer than two buffer entries are free after the edge's push and pop
      - a held write issues within four edges
    * - ``rf_*``
-     - in reset or in the sweep, no credit is free after the edge, or the cycle
-       after a third consecutive write hold
+     - from the second edge after ``rst_l2_n`` falls until the sweep ends, no
+       credit is free after the edge, or the cycle after a third consecutive
+       write hold
      - the front end taking beats
    * - ``pf_*``
      - ``pf_ready`` may stay low for any time
      - the block holds the beat, at most eight beats wait, then ``rf_ready``
-       falls
+       falls. Each edge that takes the head, or finds it empty, moves the
+       oldest waiting beat into it, except a clearing edge.
    * - ``reg_*``
      - ``reg_ack`` rises within eight ``clk_reg`` cycles of ``reg_req``
-     - a ``clk_l2`` reset or the sweep delays it until the sweep ends
+     - a ``clk_l2`` reset or the sweep delays it until the sweep ends, and
+       ``reg_ack`` then rises within eight ``clk_reg`` cycles of the edge at
+       which the readies rise
 
 Both readies of the intake keep two entries free because an eviction and an
 invalidate can both transfer at the next edge.
@@ -514,14 +522,16 @@ two edges of its own clock. It takes effect at the third edge of its clock after
 it falls, and the third edge after it rises is the first edge out of reset.
 
 At the first and second edges after the fall the domain still runs, and
-transfers at those edges are accepted. At the third edge they are discarded, no
-record of them is written and no beat is offered for them. ``pf_valid`` falls
-at that edge without a transfer, and on the register port a high ``reg_ack``
-falls at the third ``clk_reg`` edge even while ``reg_req`` is high. This window
-is the one exception to the rule that every accepted refill gives one beat, to
-the valid rule and to the handshake. From the third edge on, no port of the
-domain accepts a transfer until its reset and, for ``clk_l2``, the sweep have
-ended.
+transfers at those edges are accepted. ``ev_ready``, ``inv_ready`` and
+``rf_ready`` are low from the second edge, so no transfer happens at the third.
+At the third edge the transfers of the first two are discarded, no record of
+them is written and no beat is offered for them. ``pf_valid`` falls at that
+edge without a transfer, and on the register port a high ``reg_ack`` falls at
+the third ``clk_reg`` edge even while ``reg_req`` is high. This window is the
+one exception to the rule that every accepted refill gives one beat, to the
+valid rule and to the four-phase handshake of the register port. From the
+third edge on, no port of the domain accepts a transfer until its reset and,
+for ``clk_l2``, the sweep have ended.
 
 A reset of one domain alone leaves the other running.
 
@@ -544,9 +554,9 @@ A reset of one domain alone leaves the other running.
    * - macros
      - every word cleared by the sweep, 2,048 cycles after the reset ends
    * - ``ev_ready``, ``inv_ready``, ``rf_ready``
-     - low until the sweep ends, then high from the 2,049th edge after the
-       reset synchronizer releases (the third edge after ``rst_l2_n`` rises is
-       the first out of reset)
+     - low from the second edge after ``rst_l2_n`` falls until the sweep ends,
+       then high from the 2,051st edge after ``rst_l2_n`` rises, so the first
+       transfer can be at the 2,052nd
    * - register side
      - serves no request until the sweep ends
    * - ``clk_reg`` domain
@@ -561,7 +571,8 @@ A reset of one domain alone leaves the other running.
    * - register-port front
      - idle, ``reg_ack`` low, forwarded request low
    * - ``reg_rdata``
-     - unchanged (it has no reset)
+     - no reset; a read cut by the reset may still load it at the edge at
+       which the reset acts
    * - ``clk_l2`` domain
      - keeps running, traffic and register contents are not affected
 
@@ -585,7 +596,7 @@ The front forwards the request to the ``clk_l2`` side as a level with the held
 fields, and starts a request only when the acknowledge of the previous one is
 seen low. The ``clk_l2`` side performs the access, loads its read-data register
 for a read and raises its acknowledge, which the front turns into ``reg_ack``.
-``reg_rdata`` changes only when a read finishes.
+``reg_rdata`` changes only when the data of a read arrives.
 
 Across resets
 -------------

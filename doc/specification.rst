@@ -309,7 +309,10 @@ two-flop synchronizer (``bms_reset_sync``) on its own clock, whose output resets
 every control register of that domain synchronously, because the ASAP7 scan
 flops have no asynchronous reset. Data registers have no reset. A reset takes
 effect at the third edge of its clock after the input falls, and transfers
-accepted before that edge are discarded.
+accepted before that edge are discarded. The synchronizer's output masks the
+ready registers of ``ev_ready``, ``inv_ready`` and ``rf_ready``, so the readies
+are low from the second edge after the fall and no transfer happens at the
+third.
 
 After the ``clk_l2`` reset ends, the initialization sweep writes the cleared
 record into all 2,048 words of all sixteen macros in parallel, one address a
@@ -772,11 +775,13 @@ rest on the macro's typical view.
 Static IR drop
 --------------
 
-The limit is 2% of 0.63 V, or 12.6 mV, on each rail, measured from the M9 feed
-points. It is the block's own share, since the drops of the block and of the
-tile's grid above it add. The specified case has one read bank and one write
-bank active with 3 mW in each active macro (Statement of Work: Burbot-BMS,
-Technical Requirements).
+The limit is 2% of 0.63 V, or 12.6 mV, on each rail. The drops of the block
+and of the levels above it add, so the limit is shared between them
+(Statement of Work: Burbot-BMS, Deliverable). The block takes 6.3 mV of each
+rail, measured from the M9 feed points, and the parent keeps the other 6.3 mV
+for the bumps and its own grid above the block's M9 straps. The specified
+case has one read bank and one write bank active with 3 mW in each active
+macro (Statement of Work: Burbot-BMS, Technical Requirements).
 
 The macro's Liberty view charges 1.345 pJ on each clock edge, about 2.7 mW
 at 1.0 GHz with the clock running, and adds 0.13 mW of leakage (estimates).
@@ -786,13 +791,17 @@ twelve at their leakage. The drop is therefore judged in a sign-off run of its
 own, which adds to every macro what brings an idle one to 3 mW (sign-off
 setting ``macro_mw``). Every macro then draws at least 3 mW, and the four
 active ones more, which bounds the specified case and also the initialization
-sweep, in which all sixteen are written. Sixteen macros at 3 mW draw 48 mW,
-about 76 mA, or 0.66 W/mm2 over the 437 x 166.6 um row. The workload's own
-power, with nothing added, is the power figure of the main sign-off run.
+sweep, in which all sixteen are written. The run takes its power at the slow
+corner, whose 0.63 V supply the limit is a share of, so sixteen macros at
+3 mW draw 48 mW, about 76 mA, or 0.66 W/mm2 over the 437 x 166.6 um row. The
+workload's own power at the typical corner, with nothing added, is the power
+figure of the main sign-off run.
 
-The base keeps 5% of the limit in reserve for the frozen grid at 1.04 GHz, so
-its drop must stay at or under 12.0 mV. The switching current rises by 4% in the
-ECO revision, which the reserve covers.
+The base keeps about 5% of the block's share in reserve for the frozen grid at
+1.04 GHz, so its drop must stay at or under 6.0 mV, and the 1.04 GHz revision's
+at or under 6.3 mV. The switching current rises by 4% in the ECO revision,
+which the reserve covers. Both bounds are goals of the sign-off run of the
+IR case.
 
 Clock insertion
 ---------------

@@ -81,8 +81,11 @@ module bms_intake #(
     end
   end
 
-  assign ev_ready = ready;
-  assign inv_ready = ready;
+  // The synchronized reset acts at the next edge, so the readies fall with
+  // it one edge ahead of the ready register. A push at that edge is undone
+  // by the reset.
+  assign ev_ready = ready & !reset_l2;
+  assign inv_ready = ready & !reset_l2;
 
   // entry kind, set and way
   always_ff @(posedge clk) begin

@@ -38,6 +38,7 @@ module bms_prefill_queue (
   logic [2:0]            queue_count;
   logic [6:0]            write_select;
   logic [6:0]            read_select;
+  logic                  ready;
   logic [3:0]            credits;
   logic [3:0]            credits_next;
   logic [3:0]            cleared_count;
@@ -150,13 +151,16 @@ module bms_prefill_queue (
   always_ff @(posedge clk) begin
     if (reset_l2) begin
       credits <= 4'd8;
-      rf_ready <= 1'b0;
+      ready <= 1'b0;
     end
     else begin
       credits <= credits_next;
-      rf_ready <= init_done && credits_next != 4'd0 && !hold_limit;
+      ready <= init_done && credits_next != 4'd0 && !hold_limit;
     end
   end
+
+  // the synchronized reset acts at the next edge, so rf_ready falls with it
+  assign rf_ready = ready && !reset_l2;
 
   // counter events
   assign event_refill = accept;

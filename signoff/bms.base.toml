@@ -19,8 +19,3 @@ sdc = ["constraints/bms_shift.sdc"]
 [power]
 from_ns = 2711.0
 to_ns = 3771.0
-
-# the workload's own power at 1.0 GHz, with every bank clock gated
-[[goal]]
-figure = "power_mw"
-max = 30.0

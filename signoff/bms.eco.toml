@@ -19,11 +19,6 @@ figure = "eco_touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / (placed_cells - cells_added + cells_removed)"
 max = 3.0
 
-# the workload's own power at 1.04 GHz
-[[goal]]
-figure = "power_mw"
-max = 32.0
-
 # The M8 and M9 straps and their vias carry only the power grid.
 [frozen]
 start = "build/flow/results/asap7/bms/base/6_final.odb"

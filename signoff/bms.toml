@@ -1,4 +1,4 @@
-include = ["signoff/bms.limits.toml", "signoff/bms.$variant.toml", "signoff/bms.power.toml", "signoff/bms.$load.toml"]
+include = ["signoff/bms.limits.toml", "signoff/bms.$variant.toml", "signoff/bms.power.toml", "signoff/bms.$load.toml", "signoff/bms.$load-$variant.toml"]
 name = "bms-$variant$suffix"
 design = "design.json"
 patience = 4

@@ -480,8 +480,8 @@ package bms_model_pkg;
 
     function void init_complete();
       init_done = 1;
-      ev_ready_q = 1;
-      rf_ready_q = 1;
+      ev_ready_q = sync_second;
+      rf_ready_q = sync_second;
     endfunction
 
     // one clk_l2 edge
@@ -532,7 +532,7 @@ package bms_model_pkg;
       sync_second = sync_first;
       sync_first = in.rst_n;
 
-      // the sweep writes from the first edge out of reset, and the readies rise at the 2,049th edge after the synchronizer releases
+      // the sweep writes from the first edge out of reset, and the readies rise at the 2,051st edge after rst_l2_n rises
       if (!init_done) begin
         if (edge_count - release_edge == SWEEP_WORDS + 1) init_complete();
         access_track();
@@ -603,7 +603,8 @@ package bms_model_pkg;
         count_event(REG_INVALIDATES, 1);
       end
       free_entries = EVICTION_DEPTH - buffer.size();
-      ev_ready_q = free_entries >= 2;
+      // no transfer at the edge at which a reset acts
+      ev_ready_q = free_entries >= 2 && sync_second;
 
       // read side
       clearing = rq.valid && rq.epoch_changed;
@@ -704,7 +705,7 @@ package bms_model_pkg;
       ex_valid = next_ex_valid;
       ex = next_ex;
 
-      rf_ready_q = (PREFILL_BEATS - occupancy()) >= 1 && !ready_drop;
+      rf_ready_q = (PREFILL_BEATS - occupancy()) >= 1 && !ready_drop && sync_second;
 
       access_track();
     endfunction

@@ -2,13 +2,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
-# The flow constraints leave scan_en free and time it at the functional
-# clock. It changes only at the shift rate, so its setup into clk_l2 is
-# checked over the shift period of ten cycles, as in the shift mode, while
-# its hold stays at the launch edge.
-set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_l2]
-set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk_l2]
-
 estimate_parasitics -placement
 report_clock_skew -setup
 report_checks -path_delay max -scenes slow -format slack_only

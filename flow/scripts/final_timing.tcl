@@ -31,9 +31,6 @@ if {[info exists ::env(FINAL_TIMING_CORNER)]} {
     }
   }
 
-  # scan_en over the shift period, as in the post-tree hook
-  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_l2]
-  set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk_l2]
   read_spef $::env(RESULTS_DIR)/6_final.spef
 
   if {$::env(FINAL_TIMING_CORNER) eq "slow"} {

@@ -109,8 +109,6 @@ if {[info exists ::env(SETUP_REPAIR_TIMING)]} {
   read_spef $spef
   set ::clock_tree_built 1
   read_sdc $::env(FLOW_SDC_FILE)
-  set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_l2]
-  set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk_l2]
   read_spef $spef
 
   set margin $::env(ROUTED_SETUP_MARGIN)
@@ -174,8 +172,6 @@ utl::info FLW 727 "setup repair: [apply_swaps $block $setup_file] cells moved fr
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
-set_multicycle_path -setup 10 -from [get_ports scan_en] -to [get_clocks clk_l2]
-set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk_l2]
 set_dont_use $::env(DONT_USE_CELLS)
 utl::info FLW 740 "routed hold repair: hold WNS [format %.1f [sta::worst_slack -min]] ps,\
   setup WNS [format %.1f [sta::worst_slack -max]] ps before"

@@ -252,7 +252,7 @@ installed sign-off command `signoff`, which judges the design. Only
 | `make signoff` | every stage from a clean checkout, both revisions, their views, sign-off with `--release`, the IR case of each revision and the own checks with their planted faults |
 | `make signoff-record` | renews the sign-off record of both revisions in a run of its own (`--record` cannot be combined with `--release`) |
 | `make hold-cells` | counts the hold cells of the routed base by the class of endpoint that they serve |
-| `make ir-case-base`, `make ir-case-eco` | the specification's IR case: sign-off's power and ir checks alone, with every macro brought to at least 3 mW |
+| `make ir-case-base`, `make ir-case-eco` | the specification's IR case at the slow corner: sign-off's power, ir and goals checks, with every macro brought to at least 3 mW and the drop held to the block's share (6.0 mV base, 6.3 mV 1.04 GHz) |
 | `make checks`, `make check-scan-shift`, `make check-floorplan`, `make check-placed-timing` | the project's own checks; each has a `-fault` twin that must see it fail |
 
 ## Open items
