@@ -271,11 +271,13 @@ ECO_TIMING = ECO_ODB=$(CURDIR)/$(ECO_OUT)/6_final.odb ECO_SPEF=$(CURDIR)/$(ECO_O
 
 # The ECO routes again only the nets that it changed and their neighbours'.
 # Should the detailed router still stop, the ECO runs once more and routes
-# every signal net outside the clock tree again on its guides.
+# every signal net outside the clock tree again on its guides. Its session
+# loads both corners and has read setup up to 0.7 ps kinder than sign-off,
+# so it repairs setup to 1 ps over the 5 ps aim.
 ECO_RUN = ECO_BASE_ODB=$(CURDIR)/$(ECO_OUT)/work/base.odb ECO_BASE_SPEF=$(CURDIR)/$(ECO_OUT)/work/base.spef \
 	ECO_WORK=$(CURDIR)/$(ECO_OUT)/work \
 	ECO_REPORT=$(CURDIR)/$(ECO_OUT)/eco_report.txt \
-	ECO_TOUCHED_PCT=3 ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=5 \
+	ECO_TOUCHED_PCT=3 ECO_SETUP_MARGIN=6 ECO_HOLD_MARGIN=5 \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/timing_eco.tcl
 
 eco: $(FLOW_RESULTS)/6_final.odb

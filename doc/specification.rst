@@ -745,9 +745,10 @@ every wire, then hold to 10 ps with buffers, which are routed in the same
 session. The routed hold margin is twice the aim, because that session
 reads port paths with the reference registers chosen at global route, up to
 4 ps kinder than sign-off, and the wires of the new buffers are estimated
-until they are routed. The ECO repairs setup to 5 ps at 961.5 ps and takes
-back any swap that brings hold under 5 ps, or under the base's hold where
-that is lower.
+until they are routed. The ECO repairs setup to 6 ps at 961.5 ps, because
+its session loads both corners and reads setup up to 0.7 ps kinder than
+sign-off, and takes back any swap that brings hold under 5 ps, or under the
+base's hold where that is lower.
 
 The estimated wires of the fast corner use per-layer figures fitted to the
 extraction of a routed base, and those of the slow corner keep the kit's
