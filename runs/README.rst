@@ -283,3 +283,34 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 4,678
      - release-0064e2b.rst, build-1.2.rst
+   * - build G, release 1.3 working build, first start
+     - 730fc91's flow files before the multicycle moved
+     - stopped in placement: ``scan_en`` 4.0 ns outside with no multicycle
+       before the tree
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - not read
+     - build-1.3.rst
+   * - build G, release 1.3 working build, base and first ECO (5 ps margin)
+     - 730fc91
+     - GDS of both revisions, SIGNOFF PASS of both (``--record``)
+     - +15.4 (base), +4.75 (ECO, 961.5 ps)
+     - 0
+     - +9.9 (base), +6.8 (ECO)
+     - 0
+     - 0 (router and deck)
+     - 4,651
+     - build-1.3.rst
+   * - build G, ECO at the 6 ps margin, sign-off with ``--record``
+     - 84bc6b0
+     - GDS of the 1.04 GHz revision, SIGNOFF PASS (``--record``)
+     - +8.4 (ECO, 961.5 ps)
+     - 0
+     - +6.8 (ECO)
+     - 0
+     - 0 (router and deck)
+     - 4,651
+     - build-1.3.rst

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks. The base revision runs
 at 1.0 GHz at the slow corner, and the 1.04 GHz revision is made from it by a
 timing ECO on the routed database.
 
-![routed base of release 1.2, from the release run of 0064e2b](runs/layout.png)
+![routed base of release 1.3, from its working build G](runs/layout.png)
 
 ## Releases
 
@@ -19,7 +19,8 @@ timing ECO on the routed database.
 |---|---|---|---|
 | 1.0 | 4fc499f | the first stepping's hand-off | signed off, both revisions (runs/release-4fc499f.rst) |
 | 1.1 | 322e826 | a later stepping, replaced by 1.2: bank clock gates, scan chains ordered by leaf clock net | signed off, both revisions (runs/release-322e826.rst) |
-| 1.2 | 0064e2b | the later stepping, replacing 1.1: margins in both revisions, derated timing models | signed off, both revisions (runs/release-0064e2b.rst) |
+| 1.2 | 0064e2b | a later stepping, replaced by 1.3: margins in both revisions, derated timing models | signed off, both revisions (runs/release-0064e2b.rst) |
+| 1.3 | 84bc6b0 | the later stepping, replacing 1.2: readies low in the cycle before a `clk_l2` reset acts, `scan_en` timed with its documented budget, IR case at 0.63 V | both revisions SIGNOFF PASS in the working build (runs/build-1.3.rst); the clean-clone release run is not recorded yet |
 
 Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of that
 commit, on 8 threads, rebuilt both revisions from the RTL and gave
@@ -79,6 +80,21 @@ later stepping's hand-off. Release 1.1 stays buildable from its commit: its
 flow, rebuilt from commit 44f5a7b, gave its base again with the same slack
 (build E, runs/build-1.2.rst).
 
+Release 1.3 is commit 84bc6b0. Releases 1.0 to 1.2 keep `ev_ready`,
+`inv_ready` and `rf_ready` high in the cycle before the edge at which a
+`clk_l2` reset acts, so a transfer at that edge is taken and lost with the
+reset, against the Statement of Work's rule that no port accepts a transfer
+while the logic behind it is in reset. In release 1.3 the synchronized reset
+masks the three ready registers, so the readies are low from the second edge
+after `rst_l2_n` falls. The flow now times `scan_en` with 4.0 ns outside the
+block, as documented, where it used 400 ps, and the IR case is judged at the
+slow corner's 0.63 V and held to the block's share of the drop. The base was
+made again by a new run, since RTL and constraints changed, and the 1.04 GHz
+revision by the timing ECO on it. Its working build G gave SIGNOFF PASS
+for both revisions with `--record`, and the IR case of each passed its goal
+(runs/build-1.3.rst). A clean-clone `make signoff` of 84bc6b0 is not
+recorded yet.
+
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
 macros, the synthesized cells and the taps at 50% of the core. The
@@ -86,31 +102,29 @@ specification derives the outline (Sizes and margins). Release 1.1 adds the
 eight bank gates after the freeze, because the power report of release 1.0
 showed the idle banks' clock power.
 
-## Release 1.2 against release 1.1
+## Release 1.3 against release 1.2
 
-Release 1.1's figures come from its release run (runs/release-322e826.rst),
-release 1.2's from the release run of commit 0064e2b
-(runs/release-0064e2b.rst), except the hold buffers, which `make hold-cells`
-counted on the working build that the release run reproduced
-(runs/build-1.2.rst). Slack is the worst of every mode and corner that
-sign-off times, setup at the slow corner and hold at the fast corner.
-The arc difference is the largest difference between a timing model and the
-block's own derated timing over every port group, slow and fast corner
-(`make handoff-check`). Power and drop are estimates, because the macro has
-a typical view only.
+Release 1.2's figures come from its release run (runs/release-0064e2b.rst),
+release 1.3's from its working build G and its ECO (runs/build-1.3.rst).
+Slack is the worst of every mode and corner that sign-off times, setup at the
+slow corner and hold at the fast corner. Drops are given in mV and as a share
+of 0.63 V. Release 1.2 judged the IR case with the typical corner's power.
+Power and drop are estimates, because the macro has a typical view only.
 
-| Figure | Release 1.1, base | Release 1.2, base | Release 1.1, 1.04 GHz | Release 1.2, 1.04 GHz |
+| Figure | Release 1.2, base | Release 1.3, base | Release 1.2, 1.04 GHz | Release 1.3, 1.04 GHz |
 |---|---|---|---|---|
-| Setup slack (ps), worst endpoint | +10.3, `rf_valid` to `u_prefill_queue.rf_ready` | +20.7, `pf_ready` to `clock_gate_clone_10/ENA` | +1.0, `rf_valid` to `u_prefill_queue.rf_ready` | +5.8, `u_compact.cmp_hi[20]` |
-| Hold slack (ps), worst endpoint | +2.8, write data of a macro | +10.0, `u_read_select.rd_line_addr[30]` | +2.8, write data of a macro | +9.9, `ev_valid` to `u_intake.entry_kind[2]` |
-| Hold buffers (on scan links) | 1,274 (383) | 1,108 (394) | 1,274 (383) | 1,108 (394) |
-| Instances after routing, taps and fill left out | 24,407 | 24,273 | 24,407 | 24,273 |
-| Nets routed again by the ECO | | | 0 | 0 |
-| ECO instances touched, SLVT share | | | 44 (0.18%), 4.74% | 16 (0.07%), 4.60% |
-| Workload power, steady state (mW) | 28.1, macros 13.0 | 28.2, macros 13.0 | 29.1, macros 13.4 | 29.2, macros 13.4 |
-| Static IR drop, specification's case | 0.69% | 0.66% | 0.71% | 0.68% |
-| `clk_l2` insertion / skew, slow (ps) | 313.2 / 33.6 | 323.6 / 34.6 | tree frozen | tree frozen |
-| Timing models against the derated block | 23.3 ps optimistic (`ev_valid` setup, slow) | within 0.1 ps a group, 0.2 ps a port | 23.3 ps optimistic | within 0.1 ps a group, 0.2 ps a port |
+| Readies in the cycle before a `clk_l2` reset acts | high (`test=reset_l2` fails on the locked model) | low | high | low |
+| `scan_en` maximum input delay in the flow | 400 ps | 4.0 ns | 400 ps | 4.0 ns |
+| Setup slack (ps), worst endpoint | +20.7, `pf_ready` to `clock_gate_clone_10/ENA` | +15.4, `rf_valid` to `u_read_request.request_gate.gate/ENA` | +5.8, `u_compact.cmp_hi[20]` | +8.4, `u_compact.cmp_hi[6]` |
+| Hold slack (ps), worst endpoint | +10.0, `u_read_select.rd_line_addr[30]` | +9.9, `u_read_select.rd_line_addr[20]` | +9.9, `ev_valid` to `u_intake.entry_kind[2]` | +6.8, scan link `u_prefill_queue.ready` to `u_banks.hold_count[1]` |
+| Hold buffers (on scan links) | 1,108 (394) | 1,023 (386) | 1,108 (394) | 1,023 (386) |
+| Instances after routing, taps and fill left out | 24,273 | 24,138 | 24,273 | 24,138 |
+| ECO instances touched, SLVT share | | | 16 (0.07%), 4.60% | 33 (0.14%: 32 swaps, 1 sized), 3.88% |
+| Nets routed again by the ECO (sign-off, frozen) | | | 0 | 20 |
+| Workload power, steady state (mW) | 28.2, macros 13.0 | 28.2, macros 13.0 | 29.2, macros 13.4 | 29.2, macros 13.4 |
+| Static IR drop, specification's case | 4.59 mV (0.73%), typical corner | 5.28 mV (0.84%), slow corner | 4.75 mV (0.75%), typical corner | 5.46 mV (0.87%), slow corner |
+| Static IR drop at the workload's power, typical corner | | 5.32 mV (0.84%) | | 5.51 mV (0.87%) |
+| `clk_l2` insertion / skew, slow (ps) | 323.6 / 34.6 | 319.6 / 37.2 | tree frozen | tree frozen |
 
 ## Release 1.1 against release 1.0
 
@@ -126,7 +140,7 @@ drop are estimates, because the macro has a typical view only.
 | Figure | Release 1.0, base | Release 1.1, base | Release 1.0, 1.04 GHz | Release 1.1, 1.04 GHz | Source |
 |---|---|---|---|---|---|
 | Workload power (mW) | 61.0, macros 45.5 | 28.1, macros 13.0 | 63.3, macros 47.2 | 29.1, macros 13.4 | sign-off, power |
-| Static IR drop, specification's case | 0.68% | 0.69% | 0.71% | 0.71% | sign-off, ir; `make ir-case-base`, `make ir-case-eco` for release 1.1 |
+| Static IR drop, specification's case, typical corner's power | 4.77 mV (0.76% of 0.63 V) | 4.81 mV (0.76%) | 4.96 mV (0.79%) | 4.98 mV (0.79%) | sign-off, ir; `make ir-case-base`, `make ir-case-eco` for release 1.1 |
 | Instances after routing (taps and fill left out) | 28,890 | 24,407 | 28,890 | 24,407 | ECO report |
 | Hold buffers (on scan links) | 5,587 (4,962) | 1,274 (383) | 5,587 (4,962) | 1,274 (383) | `make hold-cells` on each release run's base; the ECOs add none |
 | Scan links across leaf clock nets | 5,935 | 536 | 5,935 | 536 | `make hold-cells` |
@@ -137,10 +151,10 @@ drop are estimates, because the macro has a typical view only.
 
 ## Targets and results
 
-This is release 1.2. Every figure comes from the release run of commit 0064e2b (runs/release-0064e2b.rst) unless its row says
-otherwise. "Sign-off" is `signoff run signoff/bms.toml --release` on the
-routed base (out folder build/signoff/base) and, for the 1.04 GHz revision,
-the same with `-D variant=eco` (build/signoff/eco). Timing is at the slow
+This is release 1.3. Every figure comes from its working build G and its ECO (runs/build-1.3.rst) unless its row says
+otherwise. "Sign-off" is `signoff run signoff/bms.toml --record` on the
+routed base (out folder build/signoff/base-record) and, for the 1.04 GHz
+revision, the same with `-D variant=eco` (build/signoff/eco-record). Timing is at the slow
 corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
 Earlier releases' figures are in their records and in the tables above.
 
@@ -151,30 +165,31 @@ Earlier releases' figures are in their records and in the tables above.
 | Refill latency without contention | at most 8 cycles | 5 cycles | sign-off, bench |
 | RTL line and branch coverage | 90% | 100% (278 of 278), 100% (104 of 104) | sign-off, coverage |
 | Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | sign-off, mutants |
-| Cells after synthesis | about 50,000 estimated in the Statement of Work; plan corrected to about 21,000, limit 42,000 | 20,784 at `EVICTION_DEPTH` 6, the bound | sign-off, size |
-| Cells after routing (without taps and fill) | | 24,257, of which 1,108 hold buffers | sign-off, placement; `make hold-cells` |
-| Utilization (cells, taps and macros over the core) | 50% at RTL freeze | 51.0% | sign-off, placement |
+| Cells after synthesis | about 50,000 estimated in the Statement of Work; plan corrected to about 21,000, limit 42,000 | 20,888 at `EVICTION_DEPTH` 6, the bound | sign-off, size |
+| Cells after routing (without taps and fill) | | 24,122, of which 1,023 hold buffers | sign-off, placement; `make hold-cells` |
+| Utilization (cells, taps and macros over the core) | 50% at RTL freeze | 50.9% | sign-off, placement |
 | Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | sign-off, placement |
 | Die area | at most 118,000 um2 | 117,850 um2 | sign-off, goals |
-| Placed setup slack at 1.0 GHz, functional, ideal clocks | within 5% of the period | -28.1 ps | `make check-placed-timing` |
-| Setup slack, slow corner | 0 | +20.7 ps (func) | sign-off, slack |
-| Hold slack, every mode and corner | 0 | +10.0 ps (fast corner, func and shift) | sign-off, slack |
-| Port registers against the mean clock arrival | 50 ps | 14.5 ps | sign-off, clocks |
-| Clock-pin slew at the typical corner | 60 ps | 40.2 ps | sign-off, clocks |
-| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass (worst slew 301.5 of 320 ps) | sign-off, electrical |
-| Clock insertion delay, `clk_l2`, slow / fast, macro clock pins counted | 350 ps | 323.6 / 224.3 ps | `make check-clock-tree` |
-| Clock skew, `clk_l2`, slow / fast | 80 ps | 34.6 / 32.2 ps | `make check-clock-tree` |
-| Bank clock gates | `ICGx2` or larger | 8 x `ICGx4_ASAP7_75t_SL`, 51.2 to 51.4 fF, enable setup +131.4 ps or more (slow), hold +163.2 ps or more (fast) | `make check-clock-tree` |
-| SLVT share of cells | at most 25% | 4.57% | `make check-vt-share` |
+| Placed setup slack at 1.0 GHz, functional, ideal clocks | within 5% of the period | +0.6 ps | `make check-placed-timing` |
+| Setup slack, slow corner | 0 | +15.4 ps (func) | sign-off, slack |
+| Hold slack, every mode and corner | 0 | +9.9 ps (fast corner, func and shift) | sign-off, slack |
+| Port registers against the mean clock arrival | 50 ps | 14.6 ps | sign-off, clocks |
+| Clock-pin slew at the typical corner | 60 ps | 48.4 ps | sign-off, clocks |
+| Slew, capacitance, port buffers | Liberty's limits, a buffer at every port | pass (worst slew 302.1 of 320 ps) | sign-off, electrical |
+| Clock insertion delay, `clk_l2`, slow / fast, macro clock pins counted | 350 ps | 319.6 / 217.3 ps | `make check-clock-tree` |
+| Clock skew, `clk_l2`, slow / fast | 80 ps | 37.2 / 29.3 ps | `make check-clock-tree` |
+| Bank clock gates | `ICGx2` or larger | 8 x `ICGx4_ASAP7_75t_SL`, 51.2 to 51.4 fF, enable setup +179.6 ps or more (slow), hold +157.7 ps or more (fast) | `make check-clock-tree` |
+| SLVT share of cells | at most 25% | 3.83% | `make check-vt-share` |
 | Power of the sustained workload, steady state | at most 30 mW | 28.2 mW, of which the macros 13.0 mW (estimate) | sign-off, power |
-| Static IR drop per rail, specification's case | 2% | 0.66%, every macro at 3 mW or more (estimate) | `make ir-case-base` |
+| Static IR drop per rail, specification's case, slow corner | 2% of 0.63 V (12.6 mV), of which the block takes 6.3 mV; 6.0 mV for the base | 5.28 mV (0.84% of 0.63 V), every macro at 3 mW or more (estimate) | `make ir-case-base`, goal |
+| Static IR drop per rail at the workload's own power, typical corner | 6.0 mV | 5.32 mV (0.84% of 0.63 V) | sign-off, ir and goal |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
-| Scan shift through all 16 chains | pass | pass | `make check-scan-shift` |
+| Scan shift through all 16 chains | pass | not run on build G; pass in release 1.2 | `make check-scan-shift` |
 | No unknown control output after reset (four-state) | pass | pass | `make check-xprop` |
-| Timing models against the block's derated timing, every port group, both corners | within 5 ps (the project's own aim) | within 0.1 ps a group, 0.2 ps a port (base), within 0.1 ps a group, 0.2 ps a port (1.04 GHz) | `make handoff-check` |
-| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +5.8 ps, +9.9 ps | ECO sign-off, slack |
-| 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 16 (0.07%, threshold swaps), 4.60%; tree, grid, pins and macros unchanged | `make eco`, ECO sign-off, frozen |
-| 1.04 GHz ECO: workload power, static IR drop | at most 32 mW, 2% | 29.2 mW (macros 13.4 mW), 0.68% in the specification's case | ECO sign-off, power; `make ir-case-eco` |
+| Timing models against the block's derated timing, every port group, both corners | within 5 ps (the project's own aim) | not run on build G; within 0.1 ps a group, 0.2 ps a port in both revisions of release 1.2 | `make handoff-check` |
+| 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +8.4 ps, +6.8 ps | ECO sign-off, slack |
+| 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 33 (0.14%: 32 threshold swaps, 1 cell sized up), 3.88%; tree, grid, pins and macros unchanged | `make eco`, ECO sign-off, frozen |
+| 1.04 GHz ECO: workload power, static IR drop | at most 32 mW; the block's 6.3 mV | 29.2 mW (macros 13.4 mW); 5.46 mV (0.87% of 0.63 V) in the specification's case at the slow corner, 5.51 mV at the workload's power | ECO sign-off, power, ir and goals; `make ir-case-eco` |
 
 ## Known weaknesses
 
@@ -184,22 +199,31 @@ Earlier releases' figures are in their records and in the tables above.
   of 2,000, and 24,391 after routing in release 1.1. The plan is corrected to
   about 21,000 synthesized cells and the locked limit is 42,000. Nothing was
   added to reach the estimate.
-- **Margins.** Release 1.2 passes setup by +20.7 ps and hold by +10.0 ps
-  in the base, and by +5.8 ps and +9.9 ps in the 1.04 GHz revision. The
-  flow's estimated stages still read the fast corner up to 10.8 ps kinder
-  than extraction after the tree (runs/estimate-compare.rst), which the
-  routed repair takes up. The placed check reads -28.1 ps, against +24.7 ps
-  in release 1.1, and the repair after the tree recovers it
-  (runs/build-1.2.rst).
-- **Hold cells.** Release 1.2 has 1,108 hold buffers, 394 of them on scan
-  links, against 1,274 and 383 in release 1.1. The largest group, 564,
+- **Reset window in releases 1.0 to 1.2.** Their readies stay high in the
+  cycle before the edge at which a `clk_l2` reset acts, so a transfer at that
+  edge is taken and lost with the reset. Release 1.0 stays the first
+  stepping's hand-off with that behaviour; the L2 controller must not count
+  a transfer at that edge as accepted. Release 1.3 lowers the readies there.
+- **Margins.** Release 1.3 passes setup by +15.4 ps and hold by +9.9 ps in
+  the base, and by +8.4 ps and +6.8 ps in the 1.04 GHz revision. The worst
+  hold at 1.04 GHz is a scan link that the ECO does not touch; the ECO takes
+  back no swap for it, since it keeps hold above 5 ps. The flow's estimated
+  stages still read the fast corner up to 10.8 ps kinder than extraction
+  after the tree (runs/estimate-compare.rst), which the routed repair takes
+  up (runs/build-1.3.rst).
+- **Hold cells.** Release 1.3 has 1,023 hold buffers, 386 of them on scan
+  links, against 1,108 and 394 in release 1.2. The largest group, 517,
   serves the `ev_line` inputs, whose entry registers are clocked about 40 ps
   after the mean arrival that their input delay counts from
-  (runs/build-1.2.rst, runs/hold-cells.rst).
+  (runs/build-1.3.rst, runs/hold-cells.rst).
+- **IR drop of earlier releases.** Releases 1.0 to 1.2 judged the IR case
+  with the typical corner's power and compared it with 2% of 0.7 V. Their
+  drops, given here in mV, stay within the block's share of 6.3 mV, but no
+  check held them to it.
 - **SRAM clocks in release 1.0.** Its sixteen macro clocks are not gated, so
   45.5 of the 61.0 mW of the workload's steady state is the macros. Release
   1.0 stays the first stepping's hand-off with that power.
-- **Timing models.** Release 1.2's models carry the block's derates through
+- **Timing models.** The models of releases 1.2 and 1.3 carry the block's derates through
   a generator that rewrites the written model (runs/timing-models.rst). The
   generator and the check time the block with the same procedures in
   separate sessions, so an error common to both would not be seen. The
@@ -262,18 +286,16 @@ both revisions. What is still open:
 
 - The routed repair's second detailed route does not route again the nets
   whose wire ends are cut over a pin, which stopped the ECO's router with
-  DRT-1231 (runs/drt-1231.rst). It did not stop in any build of release 1.2,
-  and the ECO does take that step.
-- The ECO's sizing round and its incremental route were run on release
-  1.1's base (runs/drt-1231.rst). On release 1.2's base the threshold swaps
-  reach the 5 ps margin, so the release run does not size.
+  DRT-1231 (runs/drt-1231.rst). It did not stop in any build of releases
+  1.2 and 1.3, and the ECO does take that step.
 - The slew repair's further step (LVT to SLVT, timed again) has not met a
-  pin that needed it: release 1.2 swapped one driver once. The pre-route
-  repair margins stay at 10 ps, since the routed repair reaches the hold aim.
+  pin that needed it: release 1.3 moved three drivers from RVT to LVT and
+  none further. The pre-route repair margins stay at 10 ps, since the routed
+  repair reaches the hold aim.
 - The fast corner's fitted wire figures come from release 1.1's flow. On
   release 1.2's base the fit moves C by up to 12% on M5 and 8% on M7, which
-  carry 3% of the routed length, and they were not refitted
-  (runs/estimate-compare.rst).
+  carry 3% of the routed length. They were not refitted, and the fit was not
+  run on release 1.3's base (runs/estimate-compare.rst).
 - With `scan_en` at 1, OpenSTA drops the rising clock arc of the kit's clock
   gates, so a parent timing `bms_shift.sdc` with the kit's own Liberty leaves
   the registers behind gates untimed (runs/timing-models.rst).
