@@ -492,7 +492,7 @@ Both drops are within the block's share of 6.3 mV, which leaves the parent
 
 The port delays count from the mean ``clk_l2`` arrival at the block's port
 registers, 279.7 ps at the slow corner in sign-off. The hold slack inside
-the block is at least +6.8 ps at the fast corner in both revisions.
+the block is at least +6.7 ps at the fast corner in both revisions.
 
 Outline and blockages
 =====================

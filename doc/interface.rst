@@ -526,12 +526,12 @@ transfers at those edges are accepted. ``ev_ready``, ``inv_ready`` and
 ``rf_ready`` are low from the second edge, so no transfer happens at the third.
 At the third edge the transfers of the first two are discarded, no record of
 them is written and no beat is offered for them. ``pf_valid`` falls at that
-edge without a transfer, and on the register port a high ``reg_ack`` falls at
-the third ``clk_reg`` edge even while ``reg_req`` is high. This window is the
-one exception to the rule that every accepted refill gives one beat, to the
-valid rule and to the four-phase handshake of the register port. From the
-third edge on, no port of the domain accepts a transfer until its reset and,
-for ``clk_l2``, the sweep have ended.
+edge without a transfer. This window is the one exception to the rule that
+every accepted refill gives one beat and to the valid rule. On the register
+port a ``clk_reg`` reset lowers a high ``reg_ack`` at the third ``clk_reg``
+edge even while ``reg_req`` is high. From the third edge on, no port of the
+domain accepts a transfer until its reset and, for ``clk_l2``, the sweep
+have ended.
 
 A reset of one domain alone leaves the other running.
 
