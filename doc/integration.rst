@@ -418,14 +418,14 @@ the block is at least +9.9 ps at the fast corner in both revisions.
 Release 1.3
 ===========
 
-Release 1.3 replaces release 1.2 for the later stepping. Seen from the parent it has the outline, pins, grid, clock
+Release 1.3 (commit 84bc6b0) replaces release 1.2 for the later stepping. Seen from the parent it has the outline, pins, grid, clock
 structure, chain order rules and kinds of views of release 1.2, and its own
 netlist, chain description and timing models. It differs at the ports in
 one point. ``ev_ready``, ``inv_ready`` and ``rf_ready`` are low in the cycle
 before the edge at which a ``clk_l2`` reset acts, so no transfer happens at
 that edge, where releases 1.0 to 1.2 could take a transfer there and lose
 it. The IR case is judged at the slow corner. Its figures below come from
-the working build of release 1.3 (runs/build-1.3.rst).
+the release run of commit 84bc6b0 (runs/release-84bc6b0.rst).
 
 .. list-table:: Release 1.3 power and static IR drop (sign-off)
    :header-rows: 1

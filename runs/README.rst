@@ -314,3 +314,14 @@ corner (FF) in ps, and area is standard-cell area without the macros.
      - 0 (router and deck)
      - 4,651
      - build-1.3.rst
+   * - release 1.3, ``make signoff`` in a clean clone, both revisions
+     - 84bc6b0
+     - GDS of both revisions, SIGNOFF PASS of both with ``--release``, IR
+       cases with their goals, views compared, own checks
+     - +15.4 (base), +8.4 (ECO, 961.5 ps)
+     - 0
+     - +9.9 (base), +6.8 (ECO)
+     - 0
+     - 0 (router and deck)
+     - 4,651
+     - release-84bc6b0.rst, build-1.3.rst

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and the project's own Tcl hooks. The base revision runs
 at 1.0 GHz at the slow corner, and the 1.04 GHz revision is made from it by a
 timing ECO on the routed database.
 
-![routed base of release 1.3, from its working build G](runs/layout.png)
+![routed base of release 1.3, from its working build G, which the release run of 84bc6b0 reproduced](runs/layout.png)
 
 ## Releases
 
@@ -20,7 +20,7 @@ timing ECO on the routed database.
 | 1.0 | 4fc499f | the first stepping's hand-off | signed off, both revisions (runs/release-4fc499f.rst) |
 | 1.1 | 322e826 | a later stepping, replaced by 1.2: bank clock gates, scan chains ordered by leaf clock net | signed off, both revisions (runs/release-322e826.rst) |
 | 1.2 | 0064e2b | a later stepping, replaced by 1.3: margins in both revisions, derated timing models | signed off, both revisions (runs/release-0064e2b.rst) |
-| 1.3 | 84bc6b0 | the later stepping, replacing 1.2: readies low in the cycle before a `clk_l2` reset acts, `scan_en` timed with its documented budget, IR case at 0.63 V | both revisions SIGNOFF PASS in the working build (runs/build-1.3.rst); the clean-clone release run is not recorded yet |
+| 1.3 | 84bc6b0 | the later stepping, replacing 1.2: readies low in the cycle before a `clk_l2` reset acts, `scan_en` timed with its documented budget, IR case at 0.63 V | signed off, both revisions (runs/release-84bc6b0.rst) |
 
 Release 1.0 is commit 4fc499f. `make signoff` in a clean clone of that
 commit, on 8 threads, rebuilt both revisions from the RTL and gave
@@ -90,10 +90,20 @@ after `rst_l2_n` falls. The flow now times `scan_en` with 4.0 ns outside the
 block, as documented, where it used 400 ps, and the IR case is judged at the
 slow corner's 0.63 V and held to the block's share of the drop. The base was
 made again by a new run, since RTL and constraints changed, and the 1.04 GHz
-revision by the timing ECO on it. Its working build G gave SIGNOFF PASS
-for both revisions with `--record`, and the IR case of each passed its goal
-(runs/build-1.3.rst). A clean-clone `make signoff` of 84bc6b0 is not
-recorded yet.
+revision by the timing ECO on it. `make signoff` in a clean clone of
+84bc6b0, on 8 threads, gave
+
+    SIGNOFF PASS bms-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bms-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with `--release`. The IR case of each revision passed its goal on the
+block's share of the drop, the placed timing check and every own check
+passed and failed on its planted fault as they must, and both revisions'
+views were written, read back and compared (runs/release-84bc6b0.rst). The
+release run reproduced the working build G exactly, whose `--record` runs
+are in runs/signoff.csv (runs/build-1.3.rst). `.ci/run` with an empty HOME
+passed in clean clones of 730fc91 and 1b42268, which build as 84bc6b0 does. Release 1.3 replaces
+release 1.2 as the later stepping's hand-off.
 
 **RTL freeze** is at commit 0dc5a0d, with `EVICTION_DEPTH` at 6. The core is
 437.40 x 265.95 um (1.64:1) and the die 439.56 x 268.11 um, which puts the
@@ -105,7 +115,9 @@ showed the idle banks' clock power.
 ## Release 1.3 against release 1.2
 
 Release 1.2's figures come from its release run (runs/release-0064e2b.rst),
-release 1.3's from its working build G and its ECO (runs/build-1.3.rst).
+release 1.3's from its release run (runs/release-84bc6b0.rst), except the
+hold buffers, which `make hold-cells` counted on the working build G that
+the release run reproduced (runs/build-1.3.rst).
 Slack is the worst of every mode and corner that sign-off times, setup at the
 slow corner and hold at the fast corner. Drops are given in mV and as a share
 of 0.63 V. Release 1.2 judged the IR case with the typical corner's power.
@@ -151,10 +163,10 @@ drop are estimates, because the macro has a typical view only.
 
 ## Targets and results
 
-This is release 1.3. Every figure comes from its working build G and its ECO (runs/build-1.3.rst) unless its row says
-otherwise. "Sign-off" is `signoff run signoff/bms.toml --record` on the
-routed base (out folder build/signoff/base-record) and, for the 1.04 GHz
-revision, the same with `-D variant=eco` (build/signoff/eco-record). Timing is at the slow
+This is release 1.3. Every figure comes from the release run of commit 84bc6b0 (runs/release-84bc6b0.rst) unless its row says
+otherwise. "Sign-off" is `signoff run signoff/bms.toml --release` on the
+routed base (out folder build/signoff/base) and, for the 1.04 GHz revision,
+the same with `-D variant=eco` (build/signoff/eco). Timing is at the slow
 corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
 Earlier releases' figures are in their records and in the tables above.
 
@@ -166,7 +178,7 @@ Earlier releases' figures are in their records and in the tables above.
 | RTL line and branch coverage | 90% | 100% (278 of 278), 100% (104 of 104) | sign-off, coverage |
 | Mutants caught (all, control) | 85%, 70% | 100% of 30, 100% of 20 | sign-off, mutants |
 | Cells after synthesis | about 50,000 estimated in the Statement of Work; plan corrected to about 21,000, limit 42,000 | 20,888 at `EVICTION_DEPTH` 6, the bound | sign-off, size |
-| Cells after routing (without taps and fill) | | 24,122, of which 1,023 hold buffers | sign-off, placement; `make hold-cells` |
+| Cells after routing (without taps and fill) | | 24,122, of which 1,023 hold buffers | sign-off, placement; `make hold-cells` on build G |
 | Utilization (cells, taps and macros over the core) | 50% at RTL freeze | 50.9% | sign-off, placement |
 | Core outline | about 1.6:1 | 437.40 x 265.95 um (1.64:1), die 439.56 x 268.11 um | sign-off, placement |
 | Die area | at most 118,000 um2 | 117,850 um2 | sign-off, goals |
@@ -184,9 +196,9 @@ Earlier releases' figures are in their records and in the tables above.
 | Static IR drop per rail, specification's case, slow corner | 2% of 0.63 V (12.6 mV), of which the block takes 6.3 mV; 6.0 mV for the base | 5.28 mV (0.84% of 0.63 V), every macro at 3 mW or more (estimate) | `make ir-case-base`, goal |
 | Static IR drop per rail at the workload's own power, typical corner | 6.0 mV | 5.32 mV (0.84% of 0.63 V) | sign-off, ir and goal |
 | DRC, LVS | clean | clean | sign-off, drc and lvs |
-| Scan shift through all 16 chains | pass | not run on build G; pass in release 1.2 | `make check-scan-shift` |
+| Scan shift through all 16 chains | pass | pass | `make check-scan-shift` |
 | No unknown control output after reset (four-state) | pass | pass | `make check-xprop` |
-| Timing models against the block's derated timing, every port group, both corners | within 5 ps (the project's own aim) | not run on build G; within 0.1 ps a group, 0.2 ps a port in both revisions of release 1.2 | `make handoff-check` |
+| Timing models against the block's derated timing, every port group, both corners | within 5 ps (the project's own aim) | within 0.1 ps a group, 0.2 ps a port, both revisions | `make handoff-check` |
 | 1.04 GHz ECO: setup and hold slack at 961.5 ps | 0 | +8.4 ps, +6.8 ps | ECO sign-off, slack |
 | 1.04 GHz ECO: instances touched, SLVT share | at most 3%, at most 25% | 33 (0.14%: 32 threshold swaps, 1 cell sized up), 3.88%; tree, grid, pins and macros unchanged | `make eco`, ECO sign-off, frozen |
 | 1.04 GHz ECO: workload power, static IR drop | at most 32 mW; the block's 6.3 mV | 29.2 mW (macros 13.4 mW); 5.46 mV (0.87% of 0.63 V) in the specification's case at the slow corner, 5.51 mV at the workload's power | ECO sign-off, power, ir and goals; `make ir-case-eco` |
